@@ -84,24 +84,24 @@ $(OUT)/placed.odb: $(STAMPS)/place.sum
 	cp $(ORFS_REPORTS)/placed_timing.rpt $(ORFS_REPORTS)/placed.png $(OUT)/
 
 # clock tree
-CTS_SCRIPTS := flow/pre_cts.tcl flow/post_cts.tcl flow/cts_attach.tcl flow/balance_clock.tcl flow/scan.tcl constraints/func.sdc
+CTS_SCRIPTS := flow/groups.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/cts_attach.tcl flow/balance_clock.tcl flow/scan.tcl constraints/func.sdc
 
 cts: $(OUT)/cts.odb
 
 $(STAMPS)/cts.sum: $(OUT)/placed.odb FORCE
-	$(call content_stamp,$(OUT)/placed.odb $(CTS_SCRIPTS) flow/config.mk)
+	$(call content_stamp,$(OUT)/placed.odb $(CTS_SCRIPTS) flow/config.mk flow/backend.mk)
 
 $(OUT)/cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-cts
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 
 # global route, with repair on its parasitics
-GRT_SCRIPTS := flow/fastroute.tcl flow/pre_global_route.tcl
+GRT_SCRIPTS := flow/fastroute.tcl flow/groups.tcl flow/pre_global_route.tcl
 
 grt: $(OUT)/grt.odb
 
 $(STAMPS)/grt.sum: $(OUT)/cts.odb FORCE
-	$(call content_stamp,$(OUT)/cts.odb $(GRT_SCRIPTS) flow/config.mk)
+	$(call content_stamp,$(OUT)/cts.odb $(GRT_SCRIPTS) flow/config.mk flow/backend.mk)
 
 $(OUT)/grt.odb: $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
@@ -112,7 +112,7 @@ $(OUT)/grt.odb: $(STAMPS)/grt.sum
 route: $(OUT)/routed.odb
 
 $(STAMPS)/route.sum: $(OUT)/grt.odb FORCE
-	$(call content_stamp,$(OUT)/grt.odb flow/config.mk)
+	$(call content_stamp,$(OUT)/grt.odb flow/config.mk flow/backend.mk)
 
 $(OUT)/routed.odb: $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -124,7 +124,7 @@ FINAL_SCRIPTS := flow/pre_final_report.tcl
 final: $(OUT)/final.done
 
 $(STAMPS)/final.sum: $(OUT)/routed.odb FORCE
-	$(call content_stamp,$(OUT)/routed.odb $(FINAL_SCRIPTS) flow/config.mk)
+	$(call content_stamp,$(OUT)/routed.odb $(FINAL_SCRIPTS) flow/config.mk flow/backend.mk)
 
 $(OUT)/final.done: $(STAMPS)/final.sum
 	$(ORFS) do-finish

@@ -72,24 +72,5 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 5
 
-# clock tree
-# The tree is built without repair. POST_CTS_TCL hangs the SRAMs on it, puts the trunk rule on M6,
-# reads the SDC again for port budgets from the built tree and repairs setup and hold.
-export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export FAABORG_SDC = $(PROJECT_DIR)/constraints/func.sdc
-export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-
-# routing
-# Detailed routing stops after 30 iterations, so a run that does not converge still ends with
-# its violations counted.
-export DETAILED_ROUTE_END_ITERATION = 30
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
-# Setup and hold are repaired after the tree. Repair at global route is skipped to save about
-# half an hour at this size, and what is left goes to an ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+# clock tree and routing
+include $(FLOW_DIR)/backend.mk

@@ -7,6 +7,9 @@ proc is_leaf_clock_net {net} {
     if {[$master isBlock]} {
       return 1
     }
+    if {[$iterm isInputSignal] && [string match ICG* [$master getName]]} {
+      return 1
+    }
     if {[$iterm isInputSignal] && [$master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
       return 1
     }
@@ -34,11 +37,11 @@ proc tree_root {inst} {
   }
 }
 
-# a net that clocks flip-flops directly, not clock gates
+# a net that clocks flip-flops or gate copies directly
 proc drives_flops {net} {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+    if {[$iterm isInputSignal] && ([$master isSequential] || [string match ICG* [$master getName]])} {
       return 1
     }
   }

@@ -15,14 +15,61 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 
-# Clock gates drive a subtree each, so they are sized up from the RTL's ICGx1 to keep the
-# slew at the subtree's first buffers within the clock limit.
+# One clock gate per register group
+# A gate that clocks a wide register (a ROB's staging, an eject port's sectors) would get a
+# subtree of its own, whose nets above the leaf level crowd M6 and M7 beside the SRAMs and
+# arrive apart from the free-running branches. Each gate is copied instead, one ICGx4 for
+# every group of at most 16 nearby registers, so that the copies are the leaf drivers and the
+# tree above them is the main tree alone.
+source [file join [file dirname [info script]] groups.tcl]
+set ::gate_group 16
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-set gates 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
-    $inst swapMaster $gate_master
-    incr gates
+set block [ord::get_db_block]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
 }
-puts "pre_cts: $gates clock gates sized to ICGx4"
+
+set copies 0
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set groups [split_by_location $loads $::gate_group]
+  lassign [centre_of [lindex $groups 0]] x y
+  $gate setLocation $x $y
+  foreach group [lrange $groups 1 end] {
+    set name "[$gate getName]_copy_[incr copies]"
+    set copy [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [centre_of $group] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "pre_cts: [llength $gates] clock gates sized to ICGx4, $copies copies added"
+detailed_placement
+
+# The enable and test pins now reach every copy across the register's whole area.
+estimate_parasitics -placement
+repair_design
+detailed_placement

@@ -347,17 +347,39 @@ proc restitch_by_leaf {} {
       }
       lappend centres [list $leaf [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
     }
+    # The leaf group nearest the scan output goes last and is walked back from the port, so
+    # that the chain's last flop sits beside its port.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set out_x [[$scan_out getBBox] xMin]
+    set out_y [[$scan_out getBBox] yMin]
+    set best_distance 1e18
+    set index 0
+    foreach entry $centres {
+      set distance [expr {abs([lindex $entry 1] - $out_x) + abs([lindex $entry 2] - $out_y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set last_index $index
+      }
+      incr index
+    }
+    set last [lindex $centres $last_index 0]
+    set centres [lreplace $centres $last_index $last_index]
+
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set x [[$scan_in getBBox] xMin]
     set y [[$scan_in getBBox] yMin]
     set ordered {}
-    foreach leaf [nearest_walk $centres $x $y] {
+    foreach leaf [concat [nearest_walk $centres $x $y] [list $last]] {
       set entries {}
       foreach flop [dict get $groups $leaf] {
         lassign [$flop getLocation] fx fy
         lappend entries [list $flop $fx $fy]
       }
-      set walk [nearest_walk $entries $x $y]
+      if {$leaf eq $last} {
+        set walk [lreverse [nearest_walk $entries $out_x $out_y]]
+      } else {
+        set walk [nearest_walk $entries $x $y]
+      }
       lappend ordered {*}$walk
       lassign [[lindex $walk end] getLocation] x y
     }
