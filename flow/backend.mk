@@ -22,4 +22,3 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
 # Setup and hold are repaired after the tree. Repair at global route is skipped to save about
 # half an hour at this size, and what is left goes to an ECO on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

@@ -27,3 +27,41 @@ proc centre_of {loads} {
   }
   return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
 }
+
+# Buffer tree by location
+# The input loads of a net are split into groups of at most size loads, each driven by a BUFx4
+# at its centre, and the buffers are grouped again until the driver sees at most size loads.
+proc buffer_tree {net size prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set buffers 0
+  while {[llength $loads] > $size} {
+    set next {}
+    foreach group [split_by_location $loads $size] {
+      set name "${prefix}_[incr buffers]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "${name}_net"]
+      [$buffer findITerm Y] connect $output
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      lassign [centre_of $group] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set input [$buffer findITerm A]
+      $input connect $net
+      lappend next [list $input $x $y]
+    }
+    set loads $next
+  }
+  return $buffers
+}

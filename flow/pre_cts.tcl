@@ -67,9 +67,39 @@ foreach gate $gates {
   }
 }
 puts "pre_cts: [llength $gates] clock gates sized to ICGx4, $copies copies added"
+
+# Enable trees of the gate copies
+# A gate's enable now reaches every copy across the register's whole area. Repair would
+# buffer it as a chain along the wire, several hundred picoseconds on the path from the fabric
+# reset, so each enable gets a tree of at most eight loads a buffer instead.
+set enable_buffers 0
+foreach gate $gates {
+  set net [[$gate findITerm ENA] getNet]
+  incr enable_buffers [buffer_tree $net 8 "[$gate getName]_enable"]
+}
+puts "pre_cts: $enable_buffers buffers in the gate enable trees"
+
+# Test enable trees
+# scan_en and test_mode are held by case analysis in the functional SDC, so repair at placement
+# left them unbuffered (scan_en reaches 38,205 pins, test_mode every gate copy). Their slew
+# would still reach the cells that they share with data paths, such as the reset bypass.
+foreach port {scan_en test_mode} {
+  # the net behind the port's input buffer
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set net [[[$iterm getInst] getFirstOutput] getNet]
+    }
+  }
+  set total 0
+  foreach iterm [$net getITerms] {
+    incr total [$iterm isInputSignal]
+  }
+  set buffers [buffer_tree $net 24 "${port}_buffer"]
+  utl::info FLW 920 "test enables: $port drives $total pins through $buffers buffers"
+}
 detailed_placement
 
-# The enable and test pins now reach every copy across the register's whole area.
 estimate_parasitics -placement
 repair_design
 detailed_placement
