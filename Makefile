@@ -9,7 +9,7 @@ STAMPS := $(BUILD)/stamps
 OUT := $(BUILD)/$(DESIGN)
 RTL := rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all grade synth floorplan place cts grt route final views unit-cells check-floorplan early clean FORCE
+.PHONY: all grade synth floorplan place cts grt route final views unit-cells check-floorplan picture early clean FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes: each .sum file is rewritten only when
@@ -164,6 +164,13 @@ unit-cells: $(OUT)/synth.v
 check-floorplan: $(OUT)/placed.odb
 	openroad -python -no_splash scripts/check_floorplan.py --floorplan $(OUT)/floorplan.odb --placed $< \
 	  --config flow/config.mk --fastroute flow/fastroute.tcl
+
+# layout picture of a stage's database, reduced to 16 colours for runs/
+PICTURE_ODB ?= $(OUT)/grt.odb
+PICTURE ?= $(BUILD)/picture.png
+picture:
+	QT_QPA_PLATFORM=offscreen ODB=$(PICTURE_ODB) PNG=$(PICTURE).full.png openroad -no_splash -exit scripts/layout_picture.tcl
+	convert $(PICTURE).full.png -colors 16 $(PICTURE)
 
 early: $(OUT)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $<

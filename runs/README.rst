@@ -5,8 +5,9 @@ Every run below was made at full size. Setup is read at ``SS_aged`` in mode ``fu
 flops, clock gates, 5% OCV and 28 ps of uncertainty, with ideal clocks until a clock tree exists.
 Hold, routing overflow and DRC are written as "not run" until a run reaches that stage. Area is
 the synthesized cell area plus the eight SRAMs (12,139 um2) for run 01, and the die for placed
-runs. Layout pictures are written by ``flow/post_detail_place.tcl`` and reduced to 16 colours
-with ImageMagick's ``convert -colors 16`` before they are committed.
+runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make picture``
+(``scripts/layout_picture.tcl``) and reduced to 16 colours with ImageMagick's
+``convert -colors 16`` before they are committed.
 
 .. list-table::
    :header-rows: 1
@@ -71,4 +72,13 @@ with ImageMagick's ``convert -colors 16`` before they are committed.
      - not run
      - 184,134 cells, 42.08% of the core less SRAMs
      - ``r05_clock_tree.rst``
-
+   * - 06
+     - frozen RTL (1818264), flow 2f84ebd
+     - clock tree with gate copies, setup and hold repair, global route; detailed route started
+     - -25.95 (gate-copy enables from the fabric reset)
+     - -0.17
+     - met at the 5 ps margin after 11,054 buffers (worst +1.4 ps)
+     - none after 11 iterations
+     - not run
+     - 181,388 instances, 40.37% of the core less SRAMs
+     - ``r06_gate_copies.rst``

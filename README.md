@@ -5,15 +5,16 @@ slices. Requests cross two local crossbars onto a six-stop bidirectional ring, a
 back through eight reorder buffers, each a 64x256 SRAM, in request order. The block is one flat
 level, `faaborg_xbar`, in ASAP7 at 1066.7 MHz (937.5 ps) on aged slow-corner libraries.
 
-![Layout after the clock tree, run 05](runs/r05_cts.png)
+![Layout after the global route, run 06](runs/r06_grt.png)
 
 **Status: not signed off.** The RTL is frozen (see below). The RTL, its testbench, the protocol
-models and the flow run at full size through the clock tree (run 05). After the tree, setup at
-`SS_aged` misses only at the func-mode budget of `scan_out[3]` (-191 ps), and 17.6 ns of hold
-TNS is left. The first global route did not remove its overflow beside the SRAM columns, where
-the clock nets above the leaf buffers meet on M6 and M7, so detailed routing, GDS, the hand-off
-views and the whole `signoff` run have not run yet. The all-port throughput goals are missed
-(see below).
+models and the flow run at full size through the clock tree and a global route with no overflow
+(run 06). Each clock gate is copied for every group of at most 16 flops, so the only clock nets
+above the leaf level are the main tree's. After the tree, setup at `SS_aged` misses by 25.95 ps
+at gate-copy enables fed from the fabric reset, hold is met at its 5 ps margin, the register skew
+is 59 ps and the clock slew misses its 60 ps limit behind the ROB staging gates. Detailed routing,
+GDS, the hand-off views and the whole `signoff` run have not run to the end yet. The all-port
+throughput goals are missed (see below).
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in this README and in the
 specification (section "RTL freeze"). The outline follows from its synthesized area with every
@@ -35,12 +36,12 @@ finding or a failing test.
 | synthesized cells, frozen RTL | as above | 149,320, 38,374 flops | flow synthesis of the RTL of 1818264 |
 | placed setup WNS at `SS_aged`, func | within 47 ps of met at placement | -3.5 ps after repair (TNS -0.09 ns), -66.3 ps before | run 04, 6b75e3c |
 | placed setup WNS, frozen RTL | within 47 ps of met at placement | -3.3 ps after repair (TNS -9.8 ps), -71.5 ps before | CI of 033e6f6 |
-| setup after the clock tree, `SS_aged`, func | met | -191.0 ps at `scan_out[3]`, 3 endpoints (TNS -0.24 ns) | run 05: run 04 placement, flow 033e6f6 |
-| hold after the clock tree | met | -64.0 ps, TNS -17.6 ns, after 18,576 hold buffers | run 05, flow 033e6f6 |
-| global route overflow | none | 2,025 on 533 gcell edges after 30 iterations (open) | run 05 global route, flow 4848d22 |
-| clock skew at `clk` registers, `SS_aged` | low | 136.9 ps (latency 453 to 590 ps, mean 520) | run 05 (flow 033e6f6), `implementation_report.py` |
-| clock slew at `SS_aged` | 60 ps | 121.3 ps, 2,225 pins above 60 ps (open) | run 05 (flow 033e6f6), `implementation_report.py` |
-| SLVT share | at most 25% | 0.62% | run 05 (flow 033e6f6), `implementation_report.py` |
+| setup after the clock tree, `SS_aged`, func | met | -25.95 ps at gate-copy enables, 32 endpoints (TNS -0.17 ns, open) | run 06, flow 2f84ebd |
+| hold after the clock tree | met | met at the 5 ps margin (worst +1.42 ps) after 11,054 hold buffers | run 06, flow 2f84ebd |
+| global route overflow | none | none, after 11 congestion iterations | run 06 global route, flow 2f84ebd |
+| clock skew at `clk` registers, `SS_aged` | low | 59.0 ps (latency 466 to 525 ps, mean 496) | run 06 (flow 2f84ebd), `implementation_report.py` |
+| clock slew at `SS_aged` | 60 ps | 122.0 ps, 5,898 pins above 60 ps (open) | run 06 (flow 2f84ebd), `implementation_report.py` |
+| SLVT share | at most 25% | 0.68% | run 06 (flow 2f84ebd), `implementation_report.py` |
 | die | 1.6:1 at 46% starting utilization | 355.968 by 222.480 um, 46.00% (frozen RTL) | `flow/floorplan.py` on the synthesis of 1818264 |
 | mutants | 26 of 30, 14 of 20 in control | 47 caught, 5 proved equal, 3 survivors | CI of 2711b74 |
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | CI of 2711b74 |
@@ -49,17 +50,18 @@ finding or a failing test.
 Closed so far: the function checks of `signoff` (lock, design, bench, coverage, mutants), the reference
 model's self-test, the floorplan check and its refusal of a moved pin, `signoff run --early` on
 the placed and on the clock-tree database, the scan shift simulation on the clock-tree database,
-the four-state reset simulation and the lone-port and latency targets. Open items stand in
+the four-state reset simulation, the global route without overflow and the lone-port and
+latency targets. Open items stand in
 `signoff/pending`, with their figures and causes. The run table and run
-records are in `runs/`. CI takes about an hour against its 20-minute aim, most of it in global
-placement.
+records are in `runs/`. CI takes about an hour against its 20-minute aim (58 min 45 s for
+fea081e on a clean clone), most of it in global placement.
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with its built-in
 `read_slang`, Verilator, Icarus Verilog (the scan shift and reset simulations), KLayout and
-Python 3. `make model` needs rumur from Debian's packages
+Python 3. `make picture` needs ImageMagick's `convert`. `make model` needs rumur from Debian's packages
 (`apt-get install rumur`).
 
 ## Test
