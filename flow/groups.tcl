@@ -1,21 +1,23 @@
 # Groups of loads by location
 # Loads are {item x y} entries. A set is halved along its longer side, with the count split in
-# proportion to the number of groups on each side, until no group holds more than size loads.
-proc split_by_location {loads size} {
+# proportion to the number of groups on each side, until no group holds more than size loads
+# and, where span is given in database units, none is wider plus taller than span.
+proc split_by_location {loads size {span 0}} {
   set count [llength $loads]
-  if {$count <= $size} {
-    return [list $loads]
-  }
-  set groups [expr {($count + $size - 1) / $size}]
-  set first [expr {int(round(double($count) * ($groups / 2) / $groups))}]
   set xs [lmap load $loads {lindex $load 1}]
   set ys [lmap load $loads {lindex $load 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set long [expr {$span > 0 && $count > 1 && $width + $height > $span}]
+  if {$count <= $size && !$long} {
+    return [list $loads]
+  }
+  set groups [expr {max(($count + $size - 1) / $size, 2)}]
+  set first [expr {int(round(double($count) * ($groups / 2) / $groups))}]
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $loads]
-  return [concat [split_by_location [lrange $sorted 0 $first-1] $size] \
-    [split_by_location [lrange $sorted $first end] $size]]
+  return [concat [split_by_location [lrange $sorted 0 $first-1] $size $span] \
+    [split_by_location [lrange $sorted $first end] $size $span]]
 }
 
 proc centre_of {loads} {

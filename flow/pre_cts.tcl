@@ -19,10 +19,12 @@ puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 # A gate that clocks a wide register (a ROB's staging, an eject port's sectors) would get a
 # subtree of its own, whose nets above the leaf level crowd M6 and M7 beside the SRAMs and
 # arrive apart from the free-running branches. Each gate is copied instead, one ICGx4 for
-# every group of at most 16 nearby registers, so that the copies are the leaf drivers and the
-# tree above them is the main tree alone.
+# every group of at most 16 nearby registers within 30 um of half-perimeter, so that the
+# copies are the leaf drivers and the tree above them is the main tree alone. The ROB staging
+# flops lie in a line along the SRAM's pin edge, where 16 of them would span up to 90 um.
 source [file join [file dirname [info script]] groups.tcl]
 set ::gate_group 16
+set ::gate_span [expr {30 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set block [ord::get_db_block]
 set gates {}
@@ -44,7 +46,7 @@ foreach gate $gates {
       lappend loads [list $iterm $x $y]
     }
   }
-  set groups [split_by_location $loads $::gate_group]
+  set groups [split_by_location $loads $::gate_group $::gate_span]
   lassign [centre_of [lindex $groups 0]] x y
   $gate setLocation $x $y
   foreach group [lrange $groups 1 end] {
