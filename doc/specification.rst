@@ -1249,10 +1249,10 @@ wire.
 Every clock net, including the gate outputs and the SRAM clock pins, is held to 60 ps of slew at
 ``SS_aged``. That allows about eight flops directly on an ``ICGx1``, and every gate in the block
 drives more. Before the tree is built, each gate is therefore copied once for every group of at
-most 16 nearby flops, as an ``ICGx4`` placed at the group's centre. The copies share the gate's
+most 16 nearby flops within 30 um of half-perimeter, as an ``ICGx4`` placed at the group's centre. The copies share the gate's
 enable and test pins and are the leaf drivers, so the nets above the leaf level belong to the main
 tree alone and no gate has a subtree beside the SRAM columns. About 95% of the flops are gated,
-and the 216 gates of the RTL become about 2,400 copies.
+and the 216 gates of the RTL become about 3,100 copies.
 
 The registers behind a copy arrive one gate delay after the free-running registers on the same
 leaf net. After the tree is built, every branch is compared with a common target near the latest
