@@ -76,9 +76,12 @@ Repair after the tree, setup then hold at a hold margin of 5 ps (placement paras
     SLVT 0.68% of 172,560 cells; utilization 40.37% of the core less SRAMs, 49.89% with them
     181,388 instances, of which 2,384 clock gates, 674 clock buffers and 8,820 taps
 
-The setup misses left are gate-copy enables on paths from the fabric reset synchronizer on the
-west edge. The reset runs through about 530 ps of buffers to the gate's enable OR, and the
-copies' enable tree follows. Hold needed 11,054 buffers against 18,576 in run 05.
+The setup misses left are gate-copy enables on paths from the fabric reset synchronizer, which
+the placer put at (270, 30) um, near the south-east corner. The reset runs through about 530 ps
+of buffers to a gate's enable OR, and the copies' enable tree follows. These figures use the
+flow's clock wire estimate on M6. A fresh session on the same database with the platform's
+clock wire resistance (51 ohm/um) reads -81.9 ps, at ``sh_req_ready`` of port 7. Neither is the
+extracted figure that signoff will judge. Hold needed 11,054 buffers against 18,576 in run 05.
 
 The slew misses are at the flops behind the copies of the ROB staging gates. Those flops lie in
 a line along the SRAM's pin edge, so a group of 16 spans up to 90 um (half-perimeter), against
@@ -104,13 +107,18 @@ by iteration 11::
     antenna check after global route: 0 net and 0 pin violations
 
 Timing was not read at global route, because the flow skips repair there and writes no
-report. ``signoff run --early`` on the clock-tree database passes lock, placement (taps),
+report. ``flow/views.tcl`` wrote the abstract from this database (it had not run before). It
+has 1,854 M7 obstruction strips around the 1,854 reserved tracks, and
+``scripts/reserved_tracks.py`` finds no abstract obstruction or pin within spacing of a reserved
+track. The same script rightly fails the database itself, since it has no routed wires yet. ``signoff run --early`` on the clock-tree database passes lock, placement (taps),
 exceptions, constrained and sdc. ``scripts/scan_shift.py`` on it traces all 16 chains (38,204
 flops, chains 0 to 13 of 2,544, chain 14 of 2,543, the ``reg_clk`` chain 15 of 45) and shifts
 them in Icarus with no mismatch.
 
 Detailed routing started on this database at 14 threads. DRT_RESULT
 
-What would be fixed first: the grouping limit by span, and the fabric reset's path to the gate
-enables (the synchronizer placed nearer the middle of the die, or a reset register per port
-group, which would be an RTL change with this report as its reason).
+What would be fixed first: the grouping limit by span (now in ``flow/pre_cts.tcl``: on the
+placed database it gives 2,887 copies, every net under 30 um, but the tree has not been built
+with it), and the fabric reset's path to the gate enables (the synchronizer placed at the middle
+of the die with its tree rebuilt from there, or a reset register per port group, which would be
+an RTL change with this report as its reason).
