@@ -74,11 +74,12 @@ runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make
      - ``r05_clock_tree.rst``
    * - 06
      - frozen RTL (1818264), flow 2f84ebd
-     - clock tree with gate copies, setup and hold repair, global route; detailed route started
+     - clock tree with gate copies, setup and hold repair, global route; detailed route stopped
+       in iteration 2 (21,301 violations after iteration 1)
      - -25.95 (gate-copy enables from the fabric reset)
      - -0.17
      - met at the 5 ps margin after 11,054 buffers (worst +1.4 ps)
      - none after 11 iterations
-     - not run
+     - not run (routing unfinished)
      - 181,388 instances, 40.37% of the core less SRAMs
      - ``r06_gate_copies.rst``

@@ -110,12 +110,23 @@ Timing was not read at global route, because the flow skips repair there and wri
 report. ``flow/views.tcl`` wrote the abstract from this database (it had not run before). It
 has 1,854 M7 obstruction strips around the 1,854 reserved tracks, and
 ``scripts/reserved_tracks.py`` finds no abstract obstruction or pin within spacing of a reserved
-track. The same script rightly fails the database itself, since it has no routed wires yet. ``signoff run --early`` on the clock-tree database passes lock, placement (taps),
-exceptions, constrained and sdc. ``scripts/scan_shift.py`` on it traces all 16 chains (38,204
+track. The same script rightly fails the database itself, since it has no routed wires yet.
+
+``signoff run --early`` on the clock-tree database passes lock, placement (taps), exceptions,
+constrained and sdc. ``scripts/scan_shift.py`` on it traces all 16 chains (38,204
 flops, chains 0 to 13 of 2,544, chain 14 of 2,543, the ``reg_clk`` chain 15 of 45) and shifts
 them in Icarus with no mismatch.
 
-Detailed routing started on this database at 14 threads. DRT_RESULT
+Detailed routing started on this database at 14 threads, beside a CI run of 8 threads::
+
+    iteration 0: 34 min, peak 33.7 GB, 131,982 violations, most on M2 and M3 (recheck,
+                 end-of-line keep-out, metal spacing), 13,503 shorts of which 11,920 on M2 to M4
+    iteration 1: 38 min, peak 34.7 GB, 21,301 violations
+    total wire after iteration 0: 1,608,047 um, 2,018,402 vias, 35,396 um on M7
+
+The run was stopped in iteration 2, when the session's time for landing came. So run 06 has no
+DRC count, GDS, extracted timing, hand-off views from the final layout or whole signoff run.
+At this rate the route needs about two to three hours more, and the final stage follows it.
 
 What would be fixed first: the grouping limit by span (now in ``flow/pre_cts.tcl``: on the
 placed database it gives 2,887 copies, every net under 30 um, but the tree has not been built

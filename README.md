@@ -12,8 +12,9 @@ models and the flow run at full size through the clock tree and a global route w
 (run 06). Each clock gate is copied for every group of at most 16 flops, so the only clock nets
 above the leaf level are the main tree's. After the tree, setup at `SS_aged` misses by 25.95 ps
 at gate-copy enables fed from the fabric reset, hold is met at its 5 ps margin, the register skew
-is 59 ps and the clock slew misses its 60 ps limit behind the ROB staging gates. Detailed routing,
-GDS, the hand-off views and the whole `signoff` run have not run to the end yet. The all-port
+is 59 ps and the clock slew misses its 60 ps limit behind the ROB staging gates. Detailed routing
+was stopped in its third iteration (21,301 violations after the second), so GDS, the hand-off
+views and the whole `signoff` run have not run on this layout yet. The all-port
 throughput goals are missed (see below).
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in this README and in the
@@ -39,6 +40,7 @@ finding or a failing test.
 | setup after the clock tree, `SS_aged`, func | met | -25.95 ps at gate-copy enables, 32 endpoints (TNS -0.17 ns, open) | run 06, flow 2f84ebd |
 | hold after the clock tree | met | met at the 5 ps margin (worst +1.42 ps) after 11,054 hold buffers | run 06, flow 2f84ebd |
 | global route overflow | none | none, after 11 congestion iterations | run 06 global route, flow 2f84ebd |
+| detailed route violations | none | not reached: 21,301 after the second of up to 30 iterations, then stopped (open) | run 06 detailed route, flow 2f84ebd |
 | clock skew at `clk` registers, `SS_aged` | low | 59.0 ps (latency 466 to 525 ps, mean 496) | run 06 (flow 2f84ebd), `implementation_report.py` |
 | clock slew at `SS_aged` | 60 ps | 122.0 ps, 5,898 pins above 60 ps (open) | run 06 (flow 2f84ebd), `implementation_report.py` |
 | SLVT share | at most 25% | 0.68% | run 06 (flow 2f84ebd), `implementation_report.py` |
