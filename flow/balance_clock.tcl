@@ -120,16 +120,23 @@ proc balance_net {net target offset} {
   return $added
 }
 
+# group means and latest arrivals of the tree under root, from fresh parasitics
+proc measure_tree {root} {
+  estimate_parasitics -placement
+  # arrivals are searched on demand
+  sta::worst_slack_cmd max
+  set ::group_mean [dict create]
+  set ::group_means {}
+  set ::latest [dict create]
+  latest_below $root
+  return [lmap entry $::group_means {lindex $entry 0}]
+}
+
 set block [ord::get_db_block]
 foreach port {clk reg_clk} {
   set root [[$block findBTerm $port] getNet]
   foreach round {1 2} {
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set ::group_mean [dict create]
-    set ::group_means {}
-    set ::latest [dict create]
-    latest_below $root
+    set means [measure_tree $root]
 
     # target: the latest group mean once the latest 2% of registers are set aside
     set total 0
@@ -144,19 +151,12 @@ foreach port {clk reg_clk} {
         break
       }
     }
-    set means [lmap entry $::group_means {lindex $entry 0}]
     set added [balance_net $root $target 0.0]
     puts [format "balance_clock: %s round %d, %d groups from %.1f to %.1f ps, target %.1f ps, %d buffers added" \
       $port $round [llength $means] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target $added]
   }
 
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set ::group_mean [dict create]
-  set ::group_means {}
-  set ::latest [dict create]
-  latest_below $root
-  set means [lmap entry $::group_means {lindex $entry 0}]
+  set means [measure_tree $root]
   puts [format "balance_clock: %s balanced, %d groups from %.1f to %.1f ps" $port [llength $means] \
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }

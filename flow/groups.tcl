@@ -30,6 +30,19 @@ proc centre_of {loads} {
   return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
 }
 
+# a group's loads moved onto net, and its driver inst placed at the group's centre
+proc drive_group {inst net group} {
+  foreach load $group {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [centre_of $group] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return [list $x $y]
+}
+
 # Buffer tree by location
 # The input loads of a net are split into groups of at most size loads, each driven by a BUFx4
 # at its centre, and the buffers are grouped again until the driver sees at most size loads.
@@ -51,14 +64,7 @@ proc buffer_tree {net size prefix} {
       set buffer [odb::dbInst_create $block $master $name]
       set output [odb::dbNet_create $block "${name}_net"]
       [$buffer findITerm Y] connect $output
-      foreach load $group {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $output
-      }
-      lassign [centre_of $group] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      lassign [drive_group $buffer $output $group] x y
       set input [$buffer findITerm A]
       $input connect $net
       lappend next [list $input $x $y]

@@ -58,14 +58,7 @@ foreach gate $gates {
     set net [odb::dbNet_create $block "${name}_gclk"]
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
-    foreach load $group {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    lassign [centre_of $group] x y
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
+    drive_group $copy $net $group
   }
 }
 puts "pre_cts: [llength $gates] clock gates sized to ICGx4, $copies copies added"

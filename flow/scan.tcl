@@ -302,21 +302,27 @@ proc chain_members {chain} {
   return $members
 }
 
+# index of the {item x y} entry nearest a point, the first of equals
+proc nearest_index {entries x y} {
+  set best 0
+  set best_distance 1e18
+  set index 0
+  foreach entry $entries {
+    set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
 # nearest-neighbour walk over {item x y} entries from a point
 proc nearest_walk {entries x y} {
   set walk {}
   while {[llength $entries]} {
-    set best 0
-    set best_distance 1e18
-    set index 0
-    foreach entry $entries {
-      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
-      if {$distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
+    set best [nearest_index $entries $x $y]
     set entry [lindex $entries $best]
     lappend walk [lindex $entry 0]
     lassign $entry item x y
@@ -352,16 +358,7 @@ proc restitch_by_leaf {} {
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set out_x [[$scan_out getBBox] xMin]
     set out_y [[$scan_out getBBox] yMin]
-    set best_distance 1e18
-    set index 0
-    foreach entry $centres {
-      set distance [expr {abs([lindex $entry 1] - $out_x) + abs([lindex $entry 2] - $out_y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set last_index $index
-      }
-      incr index
-    }
+    set last_index [nearest_index $centres $out_x $out_y]
     set last [lindex $centres $last_index 0]
     set centres [lreplace $centres $last_index $last_index]
 
