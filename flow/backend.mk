@@ -4,12 +4,14 @@
 # clock tree
 # The tree is built without repair. POST_CTS_TCL hangs the SRAMs on it, puts the trunk rule on M6,
 # reads the SDC again for port budgets from the built tree and repairs setup and hold.
+# Gate copies are clustered 8 to a leaf buffer within 30 um, since 16 within 50 um slewed
+# about 90 ps at the copies' clock pins.
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FAABORG_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -clk_nets {clk reg_clk} -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-  -macro_clustering_size 16 -macro_clustering_max_diameter 50 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # routing

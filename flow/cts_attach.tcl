@@ -62,7 +62,8 @@ foreach inst [$block getInsts] {
 
 # Each SRAM gets a buffer of its own at its clock pin, fed from the input of the nearest
 # leaf buffer, so that the SRAM is clocked at the same level as the registers around it.
-set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# The SRAM's clock pin is 25 fF, which a BUFx4 drives at about 90 ps of slew.
+set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name root_name
   set inst [$block findInst $inst_name]

@@ -11,6 +11,40 @@ source [file join $flow_dir scan.tcl]
 restitch_by_leaf
 remove_unloaded_buffers
 
+# early clock for the fabric reset
+# The fabric reset reaches the clock-gate enables through about 400 ps of buffers, and a gate
+# copy samples its enable about 100 ps before the registers are clocked. The output stage of
+# the fabric synchronizer therefore gets a clock buffer of its own, fed from the trunk one level
+# above its leaf buffer and balancing chain, about 80 ps early. Its own paths are from the first
+# stage and into the reset tree, whose hold margins are hundreds of picoseconds.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set reset_pin [[$block findInst {u_reset_sync_fabric/stages\[1\]$_DFF_PN0_}] findITerm CLK]
+set reset_net [$reset_pin getNet]
+while {[regexp {^(clkbuf_leaf_|clock_balance_)} [[clock_driver $reset_net] getName]]} {
+  set reset_net [[[clock_driver $reset_net] findITerm A] getNet]
+}
+set reset_net [[[clock_driver $reset_net] findITerm A] getNet]
+set reset_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] reset_clock_buffer]
+set net [odb::dbNet_create $block reset_clock_buffer_net]
+$net setSigType CLOCK
+[$reset_buffer findITerm A] connect $reset_net
+[$reset_buffer findITerm Y] connect $net
+$reset_pin disconnect
+$reset_pin connect $net
+lassign [$reset_pin getAvgXY] found pin_x pin_y
+$reset_buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+$reset_buffer setPlacementStatus PLACED
+puts "post_cts: fabric reset synchronizer clocked by reset_clock_buffer from [$reset_net getName]"
+remove_unloaded_buffers
+
 # trunk rule
 # Nets above the leaf buffers take double width and spacing on M6 and the default rule on M7,
 # where every free track lies one pitch from a reserved one.

@@ -98,3 +98,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# The tree builder sizes its wire segments to the buffers' Liberty limit, 120 ps after grading,
+# which left trunk nets of 120 to 150 um at up to 118 ps. Clock pins are held to 60 ps.
+configure_cts_characterization -max_slew 50e-12
