@@ -4,6 +4,61 @@ estimate_parasitics -placement
 # SRAM clock pins and gate branches
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir cts_attach.tcl]
+
+# long trunk nets
+# The tree builder's last level drives up to 18 leaf buffers over as much as 140 um, and its far
+# pins slewed up to 130 ps. The loads of such a net are split into groups of at most 8 within
+# 40 um, each behind a BUFx12f at its centre, ahead of balancing.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+source [file join $flow_dir groups.tcl]
+estimate_parasitics -placement
+set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set split_span [expr {40 * [$block getDbUnitsPerMicron]}]
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [is_leaf_clock_net $net]} {
+    continue
+  }
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  set worst 0.0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+  }
+  set groups [split_by_location $loads 8 $split_span]
+  if {$worst <= 55.0 || [llength $groups] < 2} {
+    continue
+  }
+  foreach group $groups {
+    set name "clock_split_[incr split_buffers]"
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    drive_group $buffer $output $group
+    [$buffer findITerm A] connect $net
+  }
+  incr split_nets
+}
+puts "post_cts: $split_nets trunk nets split behind $split_buffers buffers"
 source [file join $flow_dir balance_clock.tcl]
 
 # scan chains in leaf order
@@ -17,15 +72,6 @@ remove_unloaded_buffers
 # the fabric synchronizer therefore gets a clock buffer of its own, fed from the trunk one level
 # above its leaf buffer and balancing chain, about 80 ps early. Its own paths are from the first
 # stage and into the reset tree, whose hold margins are hundreds of picoseconds.
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 set reset_pin [[$block findInst {u_reset_sync_fabric/stages\[1\]$_DFF_PN0_}] findITerm CLK]
 set reset_net [$reset_pin getNet]
 while {[regexp {^(clkbuf_leaf_|clock_balance_)} [[clock_driver $reset_net] getName]]} {
