@@ -9,13 +9,12 @@ level, `faaborg_xbar`, in ASAP7 at 1066.7 MHz (937.5 ps) on aged slow-corner lib
 
 **Status: not signed off.** The RTL is frozen (see below). The RTL, its testbench, the protocol
 models and the flow run at full size through the clock tree and a global route with no overflow
-(run 06). Each clock gate is copied for every group of at most 16 flops, so the only clock nets
-above the leaf level are the main tree's. After the tree, setup at `SS_aged` misses by 25.95 ps
-at gate-copy enables fed from the fabric reset, hold is met at its 5 ps margin, the register skew
-is 59 ps and the clock slew misses its 60 ps limit behind the ROB staging gates. Detailed routing
-was stopped in its third iteration (21,301 violations after the second), so GDS, the hand-off
-views and the whole `signoff` run have not run on this layout yet. The all-port
-throughput goals are missed (see below).
+(run 06). The clock-tree stage of the flow now (probe 07c of run 07, on run 06's placement) meets
+hold and comes within 1 ps of setup at `SS_aged`, and leaves 75 clock pins over the 60 ps slew
+limit, on the tree builder's longest last-level nets. The detailed route of run 06's global route
+ran eight iterations and was stopped with about 1,300 router violations, most of them M3 spacing
+between `scan_en` buffer-tree nets and VSS. So GDS, the hand-off views and the whole `signoff` run
+have not run on a layout yet. The all-port throughput goals are missed (see below).
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in this README and in the
 specification (section "RTL freeze"). The outline follows from its synthesized area with every
@@ -37,13 +36,13 @@ finding or a failing test.
 | synthesized cells, frozen RTL | as above | 149,320, 38,374 flops | flow synthesis of the RTL of 1818264 |
 | placed setup WNS at `SS_aged`, func | within 47 ps of met at placement | -3.5 ps after repair (TNS -0.09 ns), -66.3 ps before | run 04, 6b75e3c |
 | placed setup WNS, frozen RTL | within 47 ps of met at placement | -3.3 ps after repair (TNS -9.8 ps), -71.5 ps before | CI of 033e6f6 |
-| setup after the clock tree, `SS_aged`, func | met | -25.95 ps at gate-copy enables, 32 endpoints (TNS -0.17 ns, open) | run 06, flow 2f84ebd |
-| hold after the clock tree | met | met at the 5 ps margin (worst +1.42 ps) after 11,054 hold buffers | run 06, flow 2f84ebd |
+| setup after the clock tree, `SS_aged`, func | met | -0.94 ps (TNS -2.87 ps, open); run 06: -25.95 ps | probe 07c of run 07, flow 672df81 |
+| hold after the clock tree | met | met at the 5 ps margin (worst +1.50 ps) | probe 07c of run 07, flow 672df81 |
 | global route overflow | none | none, after 11 congestion iterations | run 06 global route, flow 2f84ebd |
-| detailed route violations | none | not reached: 21,301 after the second of up to 30 iterations, then stopped (open) | run 06 detailed route, flow 2f84ebd |
-| clock skew at `clk` registers, `SS_aged` | low | 59.0 ps (latency 466 to 525 ps, mean 496) | run 06 (flow 2f84ebd), `implementation_report.py` |
-| clock slew at `SS_aged` | 60 ps | 122.0 ps, 5,898 pins above 60 ps (open) | run 06 (flow 2f84ebd), `implementation_report.py` |
-| SLVT share | at most 25% | 0.68% | run 06 (flow 2f84ebd), `implementation_report.py` |
+| detailed route violations | none | not reached: 1,316 router violations after iteration 7, then stopped (open) | run 07, detailed route of run 06's global route (flow 2f84ebd) |
+| clock skew at `clk` registers, `SS_aged` | low | 108.1 ps including the reset synchronizer clocked early on purpose, 50.5 ps among the others (latency 437 to 545 ps, mean 520) | probe 07c of run 07 (flow 672df81), `implementation_report.py` |
+| clock slew at `SS_aged` | 60 ps | 107.2 ps, 75 pins above 60 ps (open); run 06: 122.0 ps, 5,898 pins | probe 07c of run 07 (flow 672df81), `implementation_report.py` |
+| SLVT share | at most 25% | 0.24% | probe 07c of run 07 (flow 672df81), `implementation_report.py` |
 | die | 1.6:1 at 46% starting utilization | 355.968 by 222.480 um, 46.00% (frozen RTL) | `flow/floorplan.py` on the synthesis of 1818264 |
 | mutants | 26 of 30, 14 of 20 in control | 47 caught, 5 proved equal, 3 survivors | CI of 2711b74 |
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | CI of 2711b74 |
@@ -56,7 +55,8 @@ the four-state reset simulation, the global route without overflow and the lone-
 latency targets. Open items stand in
 `signoff/pending`, with their figures and causes. The run table and run
 records are in `runs/`. CI takes about an hour against its 20-minute aim (58 min 45 s for
-fea081e on a clean clone), most of it in global placement.
+fea081e on a clean clone, 75 min 8 s for 32bf949 beside a detailed route), most of it in global
+placement.
 
 ## Tools
 
