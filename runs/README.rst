@@ -86,12 +86,12 @@ runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make
    * - 07
      - frozen RTL (1818264); run 06's global route, and clock-tree probes 07a to 07c with the
        flow of 5b47f68, 32bf949 and 672df81 on run 06's placement
-     - run 06's detailed route continued to iteration 8 and stopped; 07c through the clock tree
-       and global route
+     - run 06's detailed route stopped in iteration 10; 07c through the clock tree and global
+       route
      - -0.94 (07c, after the tree)
      - -0.003 (07c)
      - met at the 5 ps margin (07c worst +1.50 ps)
      - 07c: see the record
-     - 1,316 router violations after iteration 7 of run 06's route (no DRC run)
+     - 1,171 router violations after iteration 9 of run 06's route (no DRC run)
      - 183,896 instances (07c), 41.01% of the core less SRAMs
      - ``r07_clock_slew.rst``

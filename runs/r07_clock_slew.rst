@@ -5,7 +5,9 @@ Run 07 has two parts. Run 06's global-route database (flow of 2f84ebd) went on t
 routing at 12 threads. Beside it, three clock-tree probes (07a to 07c) rebuilt the tree on run
 06's placed database, each with the clock-tree scripts of one commit, to mend the clock slew and
 the setup misses at the gate-copy enables. The flow now holds the changes of 07c (commit
-672df81). The RTL is the frozen RTL of 1818264, and placement is unchanged.
+672df81). The RTL is the frozen RTL of 1818264, and placement is unchanged: the CI run of 32bf949
+on a clean clone built a placed database byte for byte equal to run 06's. The probes ran at 2
+threads, and ``make`` runs the flow at 8.
 
 Cause
 -----
@@ -123,10 +125,33 @@ synchronizer in 07c has +1.61 ps. SLVT stayed at 0.24 to 0.30% and utilization a
 The 75 pins left over 60 ps in 07c are on 11 nets of the last H-tree level, each driven by a
 ``BUFx8`` across 86 to 135 um. Nine of them drive the new split buffers, and two (``clknet_5_2``
 of the register tree and ``clknet_5_10`` of the gate-copy tree) read under 55 ps before balancing
-and were not split. These nets need a repeater near their middle or a larger driver.
+and were not split. A probe on 07c's database that only resized the 11 drivers (no balancing or
+repair after it) read their worst pins again:
 
-07c was taken through the global route in its own work area (3 threads beside routing). See
-"Global route of 07c" below.
+.. list-table::
+   :header-rows: 1
+
+   * - driver
+     - ``BUFx8`` (as built)
+     - ``BUFx12f``
+     - ``BUFx16f``
+     - ``BUFx24``
+   * - nets over 60 ps, of 11
+     - 11
+     - 3
+     - 2
+     - 2
+   * - worst pin (ps)
+     - 107.2
+     - 92.9
+     - 88.0
+     - 84.8
+
+So ``BUFx16f`` drivers mend nine of the nets, and the two longest (``clknet_5_21`` at 126.7 um
+and ``clknet_5_10`` of the register tree at 113.6 um) need a repeater near their middle.
+
+07c was taken through the global route in its own work area, at 12 threads once the detailed
+route below was stopped. See "Global route of 07c".
 
 Detailed route of run 06
 ------------------------
@@ -143,15 +168,22 @@ probes and a CI run. Iterations 0 and 1 repeated run 06's counts exactly::
     iteration 5   13.4 min     1,772
     iteration 6   10.7 min     1,479
     iteration 7   10.2 min     1,316
-    peak memory 34.4 GB
+    iteration 8   11.1 min     1,243 (M3 spacing 1,131, M6 Rect Only 48)
+    iteration 9   13.3 min     1,171 (M3 spacing 1,073, M6 Rect Only 48)
+    peak memory 34.4 GB, stopped in iteration 10 after 4 h 28 min
 
-After iteration 7 the violations are 1,200 M3 metal spacing, 57 M6 ``Rect Only`` and a few
-others. The router's report at iteration 5 places them. Of its 1,572 M3 spacing markers, 1,452
+After iteration 9 the violations are 1,073 M3 metal spacing, 48 M6 ``Rect Only`` and a few
+others. The router's report at iteration 5 places them. Of its 1,542 M3 spacing markers, 1,452
 are between a ``scan_en`` buffer-tree net and VSS, each a 14 nm end-to-end gap on one M3 track
-(0.018 by 0.014 um), spread over 936 x positions. All 72 ``Rect Only`` markers are on the root
-net ``clk``, which carries the double-width trunk rule on M6. At the one marker read in the
+(0.018 by 0.014 um), spread over 936 x positions. The 72 ``Rect Only`` markers are on M6, on 22
+trunk nets that carry the double-width rule there (``clk``, ``reg_clk`` and 20 ``clknet`` nets,
+three or six markers each). At the one marker read in the
 database (x 173.67 um, y 205.22 um), the VSS shapes beside the ``scan_en`` wire are the M2-to-M9
 via stack of the power grid under an M9 strap, which stands at every rail under every strap, five
-cuts wide. The net's nearest ``SE`` pins lie 1 to 2 um from the marker. The count falls by about 10%
-an iteration, so the route was not going to end within this session. These two classes are what
-to look at before the next detailed route, starting with the grid's via stacks through M3.
+cuts wide. The net's nearest ``SE`` pins lie 1 to 2 um from the marker. Every one of the 1,542 M3
+markers lies under one of the 74 M9 straps (1.728 um wide at a 4.8 um pitch, 36% of the die's
+width), so the grid's via stacks through M3 are the cause, and the ``scan_en`` nets are where
+the router meets them most. The count falls by less than 10% an iteration (1,171 after iteration
+9), so the route was stopped, to give the machine to the global route of 07c. A grid with fewer or narrower stacks
+through M3 is what to try before the next detailed route, together with the shape of the
+double-width trunk wires on M6.

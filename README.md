@@ -12,8 +12,8 @@ models and the flow run at full size through the clock tree and a global route w
 (run 06). The clock-tree stage of the flow now (probe 07c of run 07, on run 06's placement) meets
 hold and comes within 1 ps of setup at `SS_aged`, and leaves 75 clock pins over the 60 ps slew
 limit, on the tree builder's longest last-level nets. The detailed route of run 06's global route
-ran eight iterations and was stopped with about 1,300 router violations, most of them M3 spacing
-between `scan_en` buffer-tree nets and VSS. So GDS, the hand-off views and the whole `signoff` run
+ran ten iterations and was stopped with 1,171 router violations, nearly all M3 spacing under the
+M9 power straps, where the grid's via stacks stand at every rail. So GDS, the hand-off views and the whole `signoff` run
 have not run on a layout yet. The all-port throughput goals are missed (see below).
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in this README and in the
@@ -39,7 +39,7 @@ finding or a failing test.
 | setup after the clock tree, `SS_aged`, func | met | -0.94 ps (TNS -2.87 ps, open); run 06: -25.95 ps | probe 07c of run 07, flow 672df81 |
 | hold after the clock tree | met | met at the 5 ps margin (worst +1.50 ps) | probe 07c of run 07, flow 672df81 |
 | global route overflow | none | none, after 11 congestion iterations | run 06 global route, flow 2f84ebd |
-| detailed route violations | none | not reached: 1,316 router violations after iteration 7, then stopped (open) | run 07, detailed route of run 06's global route (flow 2f84ebd) |
+| detailed route violations | none | not reached: 1,171 router violations after iteration 9, then stopped (open) | run 07, detailed route of run 06's global route (flow 2f84ebd) |
 | clock skew at `clk` registers, `SS_aged` | low | 108.1 ps including the reset synchronizer clocked early on purpose, 50.5 ps among the others (latency 437 to 545 ps, mean 520) | probe 07c of run 07 (flow 672df81), `implementation_report.py` |
 | clock slew at `SS_aged` | 60 ps | 107.2 ps, 75 pins above 60 ps (open); run 06: 122.0 ps, 5,898 pins | probe 07c of run 07 (flow 672df81), `implementation_report.py` |
 | SLVT share | at most 25% | 0.24% | probe 07c of run 07 (flow 672df81), `implementation_report.py` |
