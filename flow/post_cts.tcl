@@ -70,8 +70,8 @@ remove_unloaded_buffers
 # The fabric reset reaches the clock-gate enables through about 400 ps of buffers, and a gate
 # copy samples its enable about 100 ps before the registers are clocked. The output stage of
 # the fabric synchronizer therefore gets a clock buffer of its own, fed from the trunk one level
-# above its leaf buffer and balancing chain, about 80 ps early. Its own paths are from the first
-# stage and into the reset tree, whose hold margins are hundreds of picoseconds.
+# above its leaf buffer and balancing chain, about 80 ps early. The early launch costs hold
+# margin on its paths into the reset logic, which the hold repair below covers.
 set reset_pin [[$block findInst {u_reset_sync_fabric/stages\[1\]$_DFF_PN0_}] findITerm CLK]
 set reset_net [$reset_pin getNet]
 while {[regexp {^(clkbuf_leaf_|clock_balance_)} [[clock_driver $reset_net] getName]]} {

@@ -91,7 +91,7 @@ runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make
      - -0.94 (07c, after the tree)
      - -0.003 (07c)
      - met at the 5 ps margin (07c worst +1.50 ps)
-     - 07c: see the record
+     - none after 11 iterations (07c)
      - 1,171 router violations after iteration 9 of run 06's route (no DRC run)
      - 183,896 instances (07c), 41.01% of the core less SRAMs
      - ``r07_clock_slew.rst``

@@ -34,9 +34,10 @@ Fix
 
 * 07a (5b47f68, 32bf949 in part): a gate-copy group is also split when its half-perimeter exceeds
   30 um (2,887 copies), and the fabric synchronizer's output stage gets a ``BUFx4`` of its own fed
-  one trunk level above its leaf buffer, so that it launches about 80 ps early. Its paths are from
-  the first stage and into the reset tree, so the early clock only eats into hold margins of
-  hundreds of picoseconds.
+  one trunk level above its leaf buffer, so that it launches about 80 ps early. The early launch
+  costs hold margin on its paths into the reset logic, and the hold repair after it covers them.
+  In 07c the worst hold slack from the synchronizer is +12.65 ps (both corners loaded, read in a
+  separate session).
 * 07b (32bf949): SRAM clock buffers are ``BUFx12f``, the tree builder is characterized to 50 ps
   (``configure_cts_characterization -max_slew``) and gate copies are clustered 8 to a leaf
   buffer within 30 um.
@@ -152,6 +153,25 @@ and ``clknet_5_10`` of the register tree at 113.6 um) need a repeater near their
 
 07c was taken through the global route in its own work area, at 12 threads once the detailed
 route below was stopped. See "Global route of 07c".
+
+Global route of 07c
+-------------------
+
+The global route of 07c has no overflow after 11 congestion iterations, like run 06's, with
+slightly more wire (picture ``r07c_grt.png``)::
+
+    Layer   Resource   Demand    Usage    Overflow
+    M2      1605570    637691   39.72%    0
+    M3      1561134    811664   51.99%    0
+    M4      1740648    560505   32.20%    0
+    M5      1269424    370186   29.16%    0
+    M6      1440384    318851   22.14%    0
+    M7       766571     65409    8.53%    0
+    total wire 1,955,079 um (run 06: 1,947,996), 178,699 nets, 11 min 33 s at 12 threads
+    stage with pin access 32 min 26 s; antenna check 0 net and 0 pin violations
+
+Timing was not read at global route. The database was not routed in detail, because the route of
+run 06 showed that the power grid has to change first (see below).
 
 Detailed route of run 06
 ------------------------

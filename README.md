@@ -5,7 +5,7 @@ slices. Requests cross two local crossbars onto a six-stop bidirectional ring, a
 back through eight reorder buffers, each a 64x256 SRAM, in request order. The block is one flat
 level, `faaborg_xbar`, in ASAP7 at 1066.7 MHz (937.5 ps) on aged slow-corner libraries.
 
-![Layout after the global route, run 06](runs/r06_grt.png)
+![Layout after the global route, probe 07c of run 07 (flow 672df81)](runs/r07c_grt.png)
 
 **Status: not signed off.** The RTL is frozen (see below). The RTL, its testbench, the protocol
 models and the flow run at full size through the clock tree and a global route with no overflow
@@ -38,7 +38,7 @@ finding or a failing test.
 | placed setup WNS, frozen RTL | within 47 ps of met at placement | -3.3 ps after repair (TNS -9.8 ps), -71.5 ps before | CI of 033e6f6 |
 | setup after the clock tree, `SS_aged`, func | met | -0.94 ps (TNS -2.87 ps, open); run 06: -25.95 ps | probe 07c of run 07, flow 672df81 |
 | hold after the clock tree | met | met at the 5 ps margin (worst +1.50 ps) | probe 07c of run 07, flow 672df81 |
-| global route overflow | none | none, after 11 congestion iterations | run 06 global route, flow 2f84ebd |
+| global route overflow | none | none, after 11 congestion iterations | run 06 (flow 2f84ebd) and probe 07c of run 07 (flow 672df81) |
 | detailed route violations | none | not reached: 1,171 router violations after iteration 9, then stopped (open) | run 07, detailed route of run 06's global route (flow 2f84ebd) |
 | clock skew at `clk` registers, `SS_aged` | low | 108.1 ps including the reset synchronizer clocked early on purpose, 50.5 ps among the others (latency 437 to 545 ps, mean 520) | probe 07c of run 07 (flow 672df81), `implementation_report.py` |
 | clock slew at `SS_aged` | 60 ps | 107.2 ps, 75 pins above 60 ps (open); run 06: 122.0 ps, 5,898 pins | probe 07c of run 07 (flow 672df81), `implementation_report.py` |
