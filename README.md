@@ -13,8 +13,9 @@ models and the flow run at full size through the clock tree and a global route w
 hold and comes within 1 ps of setup at `SS_aged`, and leaves 75 clock pins over the 60 ps slew
 limit, on the tree builder's longest last-level nets. The detailed route of run 06's global route
 ran ten iterations and was stopped with 1,171 router violations, nearly all M3 spacing under the
-M9 power straps, where the grid's via stacks stand at every rail. So GDS, the hand-off views and the whole `signoff` run
-have not run on a layout yet. The all-port throughput goals are missed (see below).
+M9 power straps, where the grid's via stacks stand at every rail. So GDS, the hand-off views and
+the whole `signoff` run have not run on a layout yet. The all-port throughput goals are missed
+(see below).
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in this README and in the
 specification (section "RTL freeze"). The outline follows from its synthesized area with every
