@@ -171,7 +171,10 @@ slightly more wire (picture ``r07c_grt.png``)::
     stage with pin access 32 min 26 s; antenna check 0 net and 0 pin violations
 
 Timing was not read at global route. The database was not routed in detail, because the route of
-run 06 showed that the power grid has to change first (see below).
+run 06 showed that the power grid has to change first (see below). On 07c's clock-tree database,
+``signoff run --early`` passes lock, placement (taps), exceptions, constrained and sdc, and
+``scripts/scan_shift.py`` traces all 16 chains (38,204 flops) and shifts them in Icarus with no
+mismatch (SCAN SHIFT PASS, 15 min).
 
 Detailed route of run 06
 ------------------------
