@@ -10,7 +10,7 @@ set ::balance_step 28.0
 set ::balance_tolerance 10.0
 
 proc clock_arrival {iterm} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set pin [sta_pin $iterm]
   foreach vertex [$pin vertices] {
     set path [sta::vertex_worst_arrival_path $vertex max]
     if {$path ne "NULL"} {
@@ -82,7 +82,7 @@ proc add_delay {load_pins early} {
   }
   lassign [[lindex $load_pins 0] getAvgXY] found x y
   set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set pins [lmap iterm $load_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set pins [lmap iterm $load_pins {sta_pin $iterm}]
   for {set index 0} {$index < $count} {incr index} {
     set name "clock_balance_[incr ::balance_count]"
     insert_buffer -buffer_cell $::balance_buffer -load_pins $pins \

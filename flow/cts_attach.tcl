@@ -17,6 +17,21 @@ proc is_leaf_clock_net {net} {
   return 0
 }
 
+# the instance that drives a net
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the timing pin of an instance pin
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
 # the port that drives a tree buffer through buffers alone, or nothing behind a clock gate
 proc tree_root {inst} {
   while {1} {
@@ -24,12 +39,7 @@ proc tree_root {inst} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [clock_driver $net]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       return ""
     }
@@ -60,6 +70,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a clock buffer of its own at pin, fed from parent
+proc pin_buffer {pin parent master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lassign [$pin getAvgXY] found pin_x pin_y
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Each SRAM gets a buffer of its own at its clock pin, fed from the input of the nearest
 # leaf buffer, so that the SRAM is clocked at the same level as the registers around it.
 # The SRAM's clock pin is 25 fF, which a BUFx4 drives at about 90 ps of slew.
@@ -80,14 +105,7 @@ foreach entry $::sram_clock_pins {
     }
   }
   set parent [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_[incr ::sram_buffers]"]
-  set net [odb::dbNet_create $block "[$buffer getName]_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
+  set buffer [pin_buffer $pin $parent $sram_buffer "sram_clock_buffer_[incr ::sram_buffers]"]
   puts [format "post_cts: %s clk by %s from %s (%.1f um from %s)" $inst_name [$buffer getName] \
     [$parent getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [$best getName]]
 }

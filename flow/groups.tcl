@@ -43,11 +43,21 @@ proc drive_group {inst net group} {
   return [list $x $y]
 }
 
+# a buffer named name, driven from parent, for a group's loads
+proc group_buffer {master name parent group} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm Y] connect $output
+  drive_group $buffer $output $group
+  [$buffer findITerm A] connect $parent
+  return $buffer
+}
+
 # Buffer tree by location
 # The input loads of a net are split into groups of at most size loads, each driven by a BUFx4
 # at its centre, and the buffers are grouped again until the driver sees at most size loads.
 proc buffer_tree {net size prefix} {
-  set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set loads {}
   foreach iterm [$net getITerms] {
@@ -60,14 +70,9 @@ proc buffer_tree {net size prefix} {
   while {[llength $loads] > $size} {
     set next {}
     foreach group [split_by_location $loads $size] {
-      set name "${prefix}_[incr buffers]"
-      set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block "${name}_net"]
-      [$buffer findITerm Y] connect $output
-      lassign [drive_group $buffer $output $group] x y
-      set input [$buffer findITerm A]
-      $input connect $net
-      lappend next [list $input $x $y]
+      set buffer [group_buffer $master "${prefix}_[incr buffers]" $net $group]
+      lassign [$buffer getLocation] x y
+      lappend next [list [$buffer findITerm A] $x $y]
     }
     set loads $next
   }

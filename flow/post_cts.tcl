@@ -9,15 +9,6 @@ source [file join $flow_dir cts_attach.tcl]
 # The tree builder's last level drives up to 18 leaf buffers over as much as 140 um, and its far
 # pins slewed up to 130 ps. The loads of such a net are split into groups of at most 8 within
 # 40 um, each behind a BUFx12f at its centre, ahead of balancing.
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 source [file join $flow_dir groups.tcl]
 estimate_parasitics -placement
 set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -38,8 +29,7 @@ foreach net [$block getNets] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
     lassign [$iterm getAvgXY] found x y
     lappend loads [list $iterm $x $y]
   }
@@ -48,13 +38,8 @@ foreach net [$block getNets] {
     continue
   }
   foreach group $groups {
-    set name "clock_split_[incr split_buffers]"
-    set buffer [odb::dbInst_create $block $split_master $name]
-    set output [odb::dbNet_create $block "${name}_net"]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    drive_group $buffer $output $group
-    [$buffer findITerm A] connect $net
+    set buffer [group_buffer $split_master "clock_split_[incr split_buffers]" $net $group]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
   }
   incr split_nets
 }
@@ -78,18 +63,9 @@ while {[regexp {^(clkbuf_leaf_|clock_balance_)} [[clock_driver $reset_net] getNa
   set reset_net [[[clock_driver $reset_net] findITerm A] getNet]
 }
 set reset_net [[[clock_driver $reset_net] findITerm A] getNet]
-set reset_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] reset_clock_buffer]
-set net [odb::dbNet_create $block reset_clock_buffer_net]
-$net setSigType CLOCK
-[$reset_buffer findITerm A] connect $reset_net
-[$reset_buffer findITerm Y] connect $net
 $reset_pin disconnect
-$reset_pin connect $net
-lassign [$reset_pin getAvgXY] found pin_x pin_y
-$reset_buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-$reset_buffer setPlacementStatus PLACED
+pin_buffer $reset_pin $reset_net [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] reset_clock_buffer
 puts "post_cts: fabric reset synchronizer clocked by reset_clock_buffer from [$reset_net getName]"
-remove_unloaded_buffers
 
 # trunk rule
 # Nets above the leaf buffers take double width and spacing on M6 and the default rule on M7,
