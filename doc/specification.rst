@@ -1210,7 +1210,7 @@ Layers and power grid
    * - M5
      - vertical
      - 48 nm
-     - Signals, south and north pins
+     - Signals, south and north pins, power straps 0.12 um wide
    * - M6
      - horizontal
      - 64 nm
@@ -1228,10 +1228,13 @@ Layers and power grid
      - 80 nm
      - Power straps, supply pins of the block
 
-Signals route on M1 to M7 only. The grid has M1 and M2 rails along the cell rows and straps on
-M8 and M9, fed at the block's M9 pins. The via stacks from the rails up to M9 are placed so that
-their M7 cuts keep clear of the reserved tracks. The SRAMs' M4 supply pins are reached by via
-stacks from the M9 straps that cross them.
+Signals route on M1 to M7 only. The grid has M1 and M2 rails along the cell rows, straps on M5
+that take the rails up, and straps on M8 and M9, fed at the block's M9 pins. The M5 straps are
+0.12 um wide, a VDD and VSS pair every 10.75 um, and they alone have via stacks down to the rails,
+so that stacks through M3 and M4 stand under about 2% of the block's width. The M8 straps, a pair
+every 40 rows, meet the M5 straps by stacks whose single M7 cut lies on the track after a
+reserved one, and the M9 straps meet M8 alone. The SRAMs' M4 supply pins join the M5 straps that
+cross them.
 
 Static IR drop is held to 3% of the supply on each rail. Signoff adds 3 mW per SRAM, 24 mW in
 all, on top of what the SRAM's Liberty view gives, which has no leakage and a fixed energy per
