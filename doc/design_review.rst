@@ -91,8 +91,12 @@ written, and the design already answered each of them.
        leaving 16 nm where a double-width clock wire needs 72 nm.
      - serious
      - The double-width, double-spacing rule applies on M6 only. On M7 the trunk keeps the
-       default rule.
-     - The first routed run's router check and clock-wire-by-layer report (not yet run)
+       default rule. Run 08 found that the double width cannot be drawn on M6 either (the
+       deck's M6.W.3 forbids an even multiple of the minimum width, and the LEF's width table
+       allows 32, 160 and 288 nm): the trunk keeps double spacing at the default width, and the
+       width is an open item.
+     - Run 08's detailed route (Rect Only markers on the 64 nm trunk wires) and the
+       clock-wire-by-layer report
    * - DR10
      - Synthesis maps flops to ``DFFHQNx1`` (0.29 um2) and the swap to ``SDFHx1`` (0.36 um2)
        adds about 1,900 um2, so a die sized at 46% from the netlist lands near 50%.

@@ -1214,7 +1214,7 @@ Layers and power grid
    * - M6
      - horizontal
      - 64 nm
-     - Signals, clock trunk with double width and spacing
+     - Signals, clock trunk with double spacing at the default width
    * - M7
      - vertical
      - 64 nm
@@ -1245,9 +1245,11 @@ Clock tree
 
 The clock enters on the west edge on M6. Above the leaf buffers the clock nets route on M6 and
 M7 only, and the ring links take the remaining upper tracks. On M6 the trunk uses a rule of
-double width and double spacing. On M7 it keeps the default rule, because with every third
-track reserved each free track lies one pitch from a reserved one and has no room for a wider
-wire.
+double spacing. The plan's double width cannot be drawn on M6: the kit's deck forbids a width
+that is an even multiple of the minimum (M6.W.3), and the technology LEF's width table allows
+32, 160 and 288 nm, so the trunk keeps the 32 nm default width (listed as open against the plan).
+On M7 it keeps the default rule, because with every third track reserved each free track lies
+one pitch from a reserved one and has no room for a wider wire.
 
 Every clock net, including the gate outputs and the SRAM clock pins, is held to 60 ps of slew at
 ``SS_aged``. That allows about eight flops directly on an ``ICGx1``, and every gate in the block

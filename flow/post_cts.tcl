@@ -14,6 +14,8 @@ estimate_parasitics -placement
 set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set split_span [expr {40 * [$block getDbUnitsPerMicron]}]
 set split_nets 0
+set split_parents {}
+set slow_nets {}
 set split_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [is_leaf_clock_net $net]} {
@@ -33,8 +35,12 @@ foreach net [$block getNets] {
     lassign [$iterm getAvgXY] found x y
     lappend loads [list $iterm $x $y]
   }
+  if {$worst <= 55.0} {
+    continue
+  }
   set groups [split_by_location $loads 8 $split_span]
-  if {$worst <= 55.0 || [llength $groups] < 2} {
+  if {[llength $groups] < 2} {
+    lappend slow_nets $net
     continue
   }
   foreach group $groups {
@@ -42,9 +48,84 @@ foreach net [$block getNets] {
     [[$buffer findITerm Y] getNet] setSigType CLOCK
   }
   incr split_nets
+  lappend split_parents $net
 }
 puts "post_cts: $split_nets trunk nets split behind $split_buffers buffers"
+
+# slow trunk drivers
+# The split buffers stand at their groups' centres, which lie up to 130 um from the tree
+# builder's BUFx8 that drives them, and those pins slewed up to 107 ps; a few nets that need no
+# split have their one group of loads as far away. The BUFx8 driving such a net becomes a
+# BUFx16f. Where a net still slews over 55 ps, the loads more than 60 um from the driver get a
+# BUFx12f repeater half way between the driver and their centre.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+  }
+  return $worst
+}
+proc strengthen_slow_drivers {nets} {
+  set strong_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set upsized 0
+  foreach net $nets {
+    set driver [clock_driver $net]
+    if {[[$driver getMaster] getName] ne "BUFx8_ASAP7_75t_L" || [worst_load_slew $net] <= 55.0} {
+      continue
+    }
+    $driver swapMaster $strong_master
+    incr upsized
+  }
+  estimate_parasitics -placement
+  return $upsized
+}
+estimate_parasitics -placement
+set upsized [strengthen_slow_drivers [concat $split_parents $slow_nets]]
+set far_span [expr {60 * [$block getDbUnitsPerMicron]}]
+set repeaters 0
+foreach net [concat $split_parents $slow_nets] {
+  if {[worst_load_slew $net] <= 55.0} {
+    continue
+  }
+  set driver [clock_driver $net]
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_span} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set repeater [group_buffer $split_master "clock_repeater_[incr repeaters]" $net $far]
+  [[$repeater findITerm Y] getNet] setSigType CLOCK
+  lassign [centre_of $far] x y
+  $repeater setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+}
+estimate_parasitics -placement
+puts "post_cts: $upsized trunk drivers made BUFx16f, $repeaters repeaters for far loads"
 source [file join $flow_dir balance_clock.tcl]
+
+# Balancing hangs delay buffers on trunk nets, and a trunk driver that then slews over 55 ps
+# becomes a BUFx16f too. This moves its subtree a few picoseconds earlier as a whole.
+estimate_parasitics -placement
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![is_leaf_clock_net $net]} {
+    set driver [clock_driver $net]
+    if {$driver ne "" && [string match clkbuf_* [$driver getName]]} {
+      lappend trunk_nets $net
+    }
+  }
+}
+puts "post_cts: [strengthen_slow_drivers $trunk_nets] trunk drivers made BUFx16f after balancing"
 
 # scan chains in leaf order
 source [file join $flow_dir scan.tcl]
@@ -68,9 +149,12 @@ pin_buffer $reset_pin $reset_net [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] re
 puts "post_cts: fabric reset synchronizer clocked by reset_clock_buffer from [$reset_net getName]"
 
 # trunk rule
-# Nets above the leaf buffers take double width and spacing on M6 and the default rule on M7,
-# where every free track lies one pitch from a reserved one.
-create_ndr -name clock_trunk -width {M6 *2} -spacing {M6 *2}
+# Nets above the leaf buffers take double spacing on M6 and the default rule on M7, where every
+# free track lies one pitch from a reserved one. On M6 the wire keeps the default width: the
+# kit's deck forbids an M6 width that is an even multiple of the minimum (M6.W.3), and the
+# technology LEF's width table allows 32, 160 and 288 nm, so the double width of the plan cannot
+# be drawn.
+create_ndr -name clock_trunk -spacing {M6 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach net [$block getNets] {
