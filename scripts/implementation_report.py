@@ -61,7 +61,7 @@ def layout_figures(block):
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     core_area = core.dx() / dbu * core.dy() / dbu
-    areas = {"cells": 0.0, "SRAM": 0.0}
+    areas = {"cells": 0.0, "SRAM": 0.0, "fill": 0.0}
     classes = {}
     vts = {}
     for inst in block.getInsts():
@@ -69,13 +69,20 @@ def layout_figures(block):
         area = master.getWidth() / dbu * master.getHeight() / dbu
         kind = cell_class(inst)
         classes[kind] = classes.get(kind, 0) + 1
-        areas["SRAM" if kind == "SRAM" else "cells"] += area
+        # filler and decap cells fill the rows after routing and are left out of utilization
+        if kind == "SRAM":
+            areas["SRAM"] += area
+        elif any(name in master.getName() for name in PHYSICAL_NAMES[1:]):
+            areas["fill"] += area
+        else:
+            areas["cells"] += area
         if kind not in ("SRAM", "tap and fill"):
             vt = vt_of(master.getName())
             vts[vt] = vts.get(vt, 0) + 1
 
     # utilization
-    print(f"core {core_area:.1f} um2, SRAM {areas['SRAM']:.1f} um2, standard cells {areas['cells']:.1f} um2 (taps included)")
+    print(f"core {core_area:.1f} um2, SRAM {areas['SRAM']:.1f} um2, standard cells {areas['cells']:.1f} um2 (taps included), "
+          f"filler and decap {areas['fill']:.1f} um2 (left out)")
     print(f"utilization {100 * areas['cells'] / (core_area - areas['SRAM']):.2f} % of the core less SRAMs, "
           f"{100 * (areas['cells'] + areas['SRAM']) / core_area:.2f} % with SRAMs")
     print()
