@@ -381,17 +381,32 @@ proc restitch_by_leaf {} {
       lassign [[lindex $walk end] getLocation] x y
     }
 
-    # the chain's ends keep their port buffers
+    # The scan input keeps its port buffer. The scan output gets a new one from the new last
+    # flop: the old port buffer can also drive functional loads of the old last flop (a load
+    # buffer that repair hung on the port's net), and moving its input would hand those loads
+    # the new last flop's output. The old buffer is removed later if the port was its only load.
     set previous [[[lindex $members 0] findITerm SI] getNet]
-    lassign [scan_next [[[lindex $members end] findITerm QN] getNet]] kind object end
     foreach flop $ordered {
       set si [$flop findITerm SI]
       $si disconnect
       $si connect $previous
       set previous [net_of [$flop findITerm QN]]
     }
-    $end disconnect
-    $end connect $previous
+    # The old net can carry the port's name, which would stand beside the port in a written
+    # netlist; it is renamed.
+    set old_net [$scan_out getNet]
+    $scan_out disconnect
+    if {[$old_net getName] eq [$scan_out getName]} {
+      $old_net rename "scan_out_${chain}_old_net"
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_buffer_${chain}_net"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
+    lassign [[lindex $ordered end] getLocation] x y
+    $buffer setLocation [expr {($x + $out_x) / 2}] [expr {($y + $out_y) / 2}]
+    $buffer setPlacementStatus PLACED
     utl::info FLW 904 "scan: chain $chain restitched over [dict size $groups] leaf nets, [llength $ordered] flops"
   }
 }
