@@ -95,3 +95,15 @@ runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make
      - 1,171 router violations after iteration 9 of run 06's route (no DRC run)
      - 183,896 instances (07c), 41.01% of the core less SRAMs
      - ``r07_clock_slew.rst``
+   * - 08
+     - frozen RTL (1818264); probe: 07c's clock-tree database with the power grid of 8905fec,
+       global and detailed route, trunk-rule ECO (``runs/r08_*.tcl``); clock-tree probes 08c
+       and 08d (flow 0a8f7f6) on run 06's placement
+     - routed, filled, GDS; whole ``signoff`` run
+     - -21.7 (routed, extracted, ``signoff``)
+     - -0.454
+     - -12.5 ps at FF (190 endpoints), -5.6 ps at TT, on scan-input paths
+     - none (26.3% used)
+     - 4 router violations after the ECO (SRAM abutment); deck: see the record
+     - 175,076 cells, 41.01% of the core less SRAMs
+     - ``r08_power_grid.rst``

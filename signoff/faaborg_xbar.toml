@@ -103,6 +103,12 @@ what = "unread_input"
 names = ["reg_wdata"]
 reason = "every configuration register is 16 bits wide, so reg_wdata[31:16] is ignored, as the interface states"
 
+# read data bits 16 to 31 that are 0 in the ID register
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "only the ID register (0x46415842) is wider than 16 bits, so the bits of reg_rdata[31:16] that are 0 in it read 0 from every register, as the interface's register table gives"
+
 # activity for power from the all-port read window of the workload run
 [power]
 workload = "test=workload"
