@@ -231,7 +231,10 @@ configuration of 0a8f7f6. Per group (seconds from the start):
   The 64 nm trunk wires were rerouted at 32 nm by the ECO before the GDS was written.
 * ``--only structure`` again with the ``[[allow]]`` entry for the constant ``reg_rdata`` bits:
   7 of 7 pass (``build/signoff/structure08``).
-* SIGNOFF_REST
+* not finished: routing, power, ir, clocks, sdc, constrained, exceptions, levels, goals,
+  faults and record had no result 72 minutes into the run, when this record was written (the
+  timing audits of both modes and the routing check were still running), so the IR drop, power,
+  clock and port-budget checks on the routed layout are not known. The run has no verdict line.
 
 The clock-tree stage breaks the function
 ----------------------------------------
