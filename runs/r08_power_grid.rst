@@ -14,7 +14,7 @@ The step is ``runs/r08_swap_grid.tcl``. It takes out the supply wires, the suppl
 1,854 reserved M7 blockages, then runs ``flow/pdn.tcl``, ``pdngen`` and ``flow/post_pdn.tcl``.
 The grid it draws equals, shape for shape, the one that the floorplan stage draws from run 06's
 floorplan (104,571 supply shapes and vias, the same sorted list of layers, vias and
-coordinates). A rebuild from the floorplan with the new grid would not give this placement:
+coordinates). A rebuild from the floorplan with the new grid need not give this placement:
 global placement's routability mode reads the grid's blockages through the global router. That
 rebuild has not run. The CI run on a clean clone of 0a8f7f6 builds through placement with the
 new grid (see "Checks").
@@ -71,7 +71,7 @@ swapped clock-tree database passes lock, placement (taps), exceptions, constrain
 Global route
 ------------
 
-12 threads, the flow of 0a8f7f6's parent (global-route scripts unchanged since run 06)::
+12 threads, global-route scripts of 8905fec (unchanged since run 06)::
 
     Layer   Resource   Demand    Usage    Overflow
     M2      1605966    618606   38.52%    0
