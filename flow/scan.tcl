@@ -394,19 +394,16 @@ proc restitch_by_leaf {} {
     }
     # The old net can carry the port's name, which would stand beside the port in a written
     # netlist; it is renamed.
+    # The buffer is group_buffer's (groups.tcl, which post_cts.tcl sources first), placed half
+    # way between the last flop and the port.
     set old_net [$scan_out getNet]
-    $scan_out disconnect
+    set buffer [group_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "scan_out_buffer_$chain" \
+      $previous [list [list $scan_out $out_x $out_y]]]
     if {[$old_net getName] eq [$scan_out getName]} {
       $old_net rename "scan_out_${chain}_old_net"
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "scan_out_buffer_$chain"]
-    set port_net [odb::dbNet_create $block "scan_out_buffer_${chain}_net"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $port_net
-    $scan_out connect $port_net
     lassign [[lindex $ordered end] getLocation] x y
     $buffer setLocation [expr {($x + $out_x) / 2}] [expr {($y + $out_y) / 2}]
-    $buffer setPlacementStatus PLACED
     utl::info FLW 904 "scan: chain $chain restitched over [dict size $groups] leaf nets, [llength $ordered] flops"
   }
 }

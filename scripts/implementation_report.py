@@ -13,7 +13,8 @@ SLVT_SHARE = 25.0
 CLOCK_SLEW_PS = 60.0
 PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
 GRADED_FILES = 15
-PHYSICAL_NAMES = ("TAPCELL", "FILLER", "DECAP")
+FILL_NAMES = ("FILLER", "DECAP")
+PHYSICAL_NAMES = ("TAPCELL", *FILL_NAMES)
 VT_SUFFIXES = {"_ASAP7_75t_L": "LVT", "_ASAP7_75t_SL": "SLVT", "_ASAP7_75t_R": "RVT"}
 
 results = []
@@ -72,7 +73,7 @@ def layout_figures(block):
         # filler and decap cells fill the rows after routing and are left out of utilization
         if kind == "SRAM":
             areas["SRAM"] += area
-        elif any(name in master.getName() for name in PHYSICAL_NAMES[1:]):
+        elif master.getName().startswith(FILL_NAMES):
             areas["fill"] += area
         else:
             areas["cells"] += area
