@@ -1137,7 +1137,7 @@ ROBs and crossbars sit in the middle, and the slices leave at the north edge.
      - 140.7 to 222.5 um
      - Four ``slice_if`` units and their stops, each under its own pins
 
-The SRAM band is two SRAM heights, 2 x 46.8 = 93.6 um. The height beside it is shared between
+The SRAM band is two SRAM heights and a gap, 2 x 46.8 + 0.288 = 93.888 um. The height beside it is shared between
 the south and north bands in the ratio 32 to 56. In run 04 the SRAM columns stand at x = 35.7,
 108.9, 213.7 and 286.9 um, so each cluster's channel is exactly 40 um wide.
 
@@ -1147,8 +1147,10 @@ SRAM clusters
 Each cluster is a 2x2 block of SRAMs, one cluster centred in each half of the die, ports 0 to 3
 in the west cluster and 4 to 7 in the east. The left column is mirrored, so that all pins face a
 40 um centre channel that holds the four ``port_rob`` datapaths. A cluster is
-2 x 33.25 + 40 = 106.5 um wide. The SRAMs of a column abut, so no row shorter than 14 um lies
-beside them.
+2 x 33.25 + 40 = 106.5 um wide. The SRAMs of a column stand 0.288 um (six M4 tracks) apart,
+inside their halos, so no row lies between them and no row shorter than 14 um lies beside them.
+Abutted, the upper SRAM's lowest M4 pin sits 48 nm from the lower one's obstruction, and M4
+needs 72 nm beside wide metal (run 08's four router markers).
 
 Pins
 ~~~~

@@ -15,6 +15,9 @@ CORE_MARGIN_ROWS = 4
 SRAM_MASTER = "fakeram7_64x256"
 CHANNEL_UM = 40.0
 HALO_UM = 2.0
+# Stacked SRAMs keep six M4 tracks apart: abutted, the upper one's lowest pin sits 48 nm from the
+# lower one's obstruction, where M4 wants 72 nm beside wide metal.
+STACK_GAP_UM = 0.288
 MIN_ROW_UM = 14.0
 # south and north bands share the height left beside the SRAM columns as 32 to 56
 SOUTH_SHARE = 32.0 / 88.0
@@ -85,7 +88,7 @@ def main():
     utilization = (cell_area + sram_area) / (core_width * core_height)
 
     # SRAM band, re-derived from the plan's 32 and 56 um bands beside 93.6 um of SRAM
-    column_height = 2 * sram_height
+    column_height = 2 * sram_height + STACK_GAP_UM
     band_bottom = snap_down(margin + (core_height - column_height) * SOUTH_SHARE, 0.048)
     band_top = band_bottom + column_height
     cluster_width = 2 * sram_width + CHANNEL_UM
@@ -103,7 +106,7 @@ def main():
         for column, (x, orient) in enumerate(((left, "MY"), (right, "R0"))):
             for level in range(2):
                 port = 4 * cluster + 2 * column + level
-                slots.append((port, x, band_bottom + level * sram_height, orient))
+                slots.append((port, x, band_bottom + level * (sram_height + STACK_GAP_UM), orient))
 
     arguments.out.mkdir(parents=True, exist_ok=True)
     (arguments.out / "floorplan.mk").write_text(

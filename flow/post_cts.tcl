@@ -10,33 +10,44 @@ source [file join $flow_dir cts_attach.tcl]
 # pins slewed up to 130 ps. The loads of such a net are split into groups of at most 8 within
 # 40 um, each behind a BUFx12f at its centre, ahead of balancing.
 source [file join $flow_dir groups.tcl]
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+  }
+  return $worst
+}
+proc trunk_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [is_leaf_clock_net $net]} {
+      continue
+    }
+    set driver [clock_driver $net]
+    if {$driver ne "" && [string match clkbuf_* [$driver getName]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
 estimate_parasitics -placement
 set split_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set split_span [expr {40 * [$block getDbUnitsPerMicron]}]
-set split_nets 0
 set split_parents {}
 set slow_nets {}
 set split_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [is_leaf_clock_net $net]} {
+foreach net [trunk_nets] {
+  if {[worst_load_slew $net] <= 55.0} {
     continue
   }
-  set driver [clock_driver $net]
-  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
-    continue
-  }
-  set worst 0.0
   set loads {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
     }
-    set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
-    lassign [$iterm getAvgXY] found x y
-    lappend loads [list $iterm $x $y]
-  }
-  if {$worst <= 55.0} {
-    continue
   }
   set groups [split_by_location $loads 8 $split_span]
   if {[llength $groups] < 2} {
@@ -47,10 +58,9 @@ foreach net [$block getNets] {
     set buffer [group_buffer $split_master "clock_split_[incr split_buffers]" $net $group]
     [[$buffer findITerm Y] getNet] setSigType CLOCK
   }
-  incr split_nets
   lappend split_parents $net
 }
-puts "post_cts: $split_nets trunk nets split behind $split_buffers buffers"
+puts "post_cts: [llength $split_parents] trunk nets split behind $split_buffers buffers"
 
 # slow trunk drivers
 # The split buffers stand at their groups' centres, which lie up to 130 um from the tree
@@ -58,15 +68,6 @@ puts "post_cts: $split_nets trunk nets split behind $split_buffers buffers"
 # split have their one group of loads as far away. The BUFx8 driving such a net becomes a
 # BUFx16f. Where a net still slews over 55 ps, the loads more than 60 um from the driver get a
 # BUFx12f repeater half way between the driver and their centre.
-proc worst_load_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
-    }
-  }
-  return $worst
-}
 proc strengthen_slow_drivers {nets} {
   set strong_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
   set upsized 0
@@ -78,7 +79,9 @@ proc strengthen_slow_drivers {nets} {
     $driver swapMaster $strong_master
     incr upsized
   }
-  estimate_parasitics -placement
+  if {$upsized} {
+    estimate_parasitics -placement
+  }
   return $upsized
 }
 estimate_parasitics -placement
@@ -106,7 +109,7 @@ foreach net [concat $split_parents $slow_nets] {
   }
   set repeater [group_buffer $split_master "clock_repeater_[incr repeaters]" $net $far]
   [[$repeater findITerm Y] getNet] setSigType CLOCK
-  lassign [centre_of $far] x y
+  lassign [$repeater getLocation] x y
   $repeater setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
 }
 estimate_parasitics -placement
@@ -116,16 +119,7 @@ source [file join $flow_dir balance_clock.tcl]
 # Balancing hangs delay buffers on trunk nets, and a trunk driver that then slews over 55 ps
 # becomes a BUFx16f too. This moves its subtree a few picoseconds earlier as a whole.
 estimate_parasitics -placement
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && ![is_leaf_clock_net $net]} {
-    set driver [clock_driver $net]
-    if {$driver ne "" && [string match clkbuf_* [$driver getName]]} {
-      lappend trunk_nets $net
-    }
-  }
-}
-puts "post_cts: [strengthen_slow_drivers $trunk_nets] trunk drivers made BUFx16f after balancing"
+puts "post_cts: [strengthen_slow_drivers [trunk_nets]] trunk drivers made BUFx16f after balancing"
 
 # scan chains in leaf order
 source [file join $flow_dir scan.tcl]
@@ -172,7 +166,11 @@ source $::env(FAABORG_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# timing repair after the tree
+# repair after the restitch
+# The restitched chains run from leaf group to leaf group, and their scan-input nets are longer
+# than the ones that placement's repair saw (up to 1.1 ns of slew in run 08), so slew and
+# capacitance are repaired again ahead of setup and hold.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
