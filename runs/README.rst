@@ -107,3 +107,14 @@ runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make
      - 4 router violations after the ECO (SRAM abutment); deck: see the record
      - 175,076 cells, 41.01% of the core less SRAMs
      - ``r08_power_grid.rst``
+   * - 09
+     - frozen RTL (1818264); the committed flow of 362ec43 from the floorplan (SRAM gap, repair
+       after the restitch)
+     - routed, filled, GDS, views; whole ``signoff`` run
+     - -29.2 (routed, extracted, ``signoff``)
+     - -0.970
+     - -9.0 ps at FF (97 endpoints), -2.8 ps at ``SS_aged`` (1)
+     - none (25.8% used)
+     - none after 8 iterations; deck: pass on 166 of 828 windows
+     - 175,531 cells, 41.04% of the core less SRAMs
+     - ``r09_rebuild.rst``

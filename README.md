@@ -5,16 +5,20 @@ slices. Requests cross two local crossbars onto a six-stop bidirectional ring, a
 back through eight reorder buffers, each a 64x256 SRAM, in request order. The block is one flat
 level, `faaborg_xbar`, in ASAP7 at 1066.7 MHz (937.5 ps) on aged slow-corner libraries.
 
-![Routed layout of run 08: probe 07c's placement and clock tree with the power grid of 8905fec, after the trunk-rule ECO](runs/r08_final.png)
+![Routed layout of run 09: the committed flow of 362ec43 from the floorplan to GDS](runs/r09_final.png)
 
-**Status: not signed off.** The RTL is frozen (see below). Run 08 took the layout through
-detailed routing, fill and GDS for the first time and ran the whole `signoff` command on it. It is a
-probe: run 07c's placed and clock-tree database (run 06's placement) with its power grid rebuilt
-by the new grid scripts (M5 straps take the rails up, so via stacks no longer block a third of M3).
-The detailed route converged to ten router violations, and an ECO that gave the clock trunk the
-default M6 width left four, where stacked SRAMs abut. The whole `signoff` run found that the clock-tree stage had broken the function: the scan restitch moved a scan-output buffer that also fed functional logic, so the routed netlist fails equivalence and every gate-level test. `flow/scan.tcl` is mended (see runs/r08_power_grid.rst), and no layout has been built with the mend yet. On the same layout, LVS and the sampled DRC pass; routed setup misses by 21.7 ps and hold by 12.5 ps on scan paths. The flow now (0a8f7f6)
-also carries a grid and a clock-tree fix that no full rebuild has run through yet. The all-port
-throughput goals are missed (see below).
+**Status: not signed off.** The RTL is frozen (see below). Run 09 is the first layout that the
+committed flow builds from the floorplan to GDS (362ec43; record `runs/r09_rebuild.rst`). Global
+route has no overflow, and the detailed route ends with no violation after eight iterations. On
+the whole `signoff` run the function checks pass on the routed netlist (equivalence with the
+synthesized netlist and with the RTL, all gate-level tests), as do LVS, the sampled DRC, power
+and the grid, and VSS drops 2.43% against the 3% budget. The run had not finished its timing
+audits, VDD's drop, the clock checks and the router's check when this was written. Routed setup
+misses by 29.2 ps and hold by 9.0 ps at FF, and 2,937 pins break the slew limit. Most of those
+(2,058) lie on the scan-enable and test-mode trees, most likely because the flow repairs with the
+functional SDC, which holds those nets constant; the rest are flop clock pins over 60 ps,
+clock-gate enables and some logic pins. The clock slew (102.1 ps routed against 60 ps) and
+the all-port throughput goals are open too (see below).
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in this README and in the
 specification (section "RTL freeze"). The outline follows from its synthesized area with every
@@ -36,32 +40,35 @@ finding or a failing test.
 | synthesized cells, frozen RTL | as above | 149,320, 38,374 flops | flow synthesis of the RTL of 1818264 |
 | placed setup WNS at `SS_aged`, func | within 47 ps of met at placement | -3.5 ps after repair (TNS -0.09 ns), -66.3 ps before | run 04, 6b75e3c |
 | placed setup WNS, frozen RTL | within 47 ps of met at placement | -3.3 ps after repair (TNS -9.8 ps), -71.5 ps before | CI of 033e6f6 |
-| setup after the clock tree, `SS_aged`, func | met | -0.24 ps (TNS -0.45 ps, open); 07c: -0.94 ps | probe 08d of run 08, flow 0a8f7f6 |
-| hold after the clock tree | met | met at the 5 ps margin (worst +1.50 ps) | probe 08d of run 08, flow 0a8f7f6 |
-| routed setup and hold, extracted, both modes | met | setup -21.7 ps at `SS_aged` (70 endpoints, open); hold -12.5 ps at FF and -5.6 ps at TT on scan-input paths (open) | run 08, `signoff` (slack) |
-| equivalence and gate-level tests of the routed netlist | pass | fail: the scan restitch after the tree rewired functional loads (mended in 2de3257, not yet in a layout) | run 08, `signoff` (equiv, gatesim) |
-| LVS | pass | pass (metal and vias traced to every pin, SRAMs as black boxes) | run 08, `signoff` (lvs) |
-| DRC | no class beyond a stock block's | pass on 166 of 828 windows drawn by `signoff` | run 08, `signoff` (drc) |
-| global route overflow | none | none; 26.3% of the resources used (07c: 33.0%) | run 08 (grid of 8905fec) |
-| detailed route violations | none | 10 after 30 iterations (2 h 28 min), 4 after the trunk-rule ECO: M4 spacing where stacked SRAMs abut (open) | run 08 |
-| clock skew at `clk` registers, `SS_aged` | low | routed and extracted: latency 396.7 to 511.5 ps (mean 478.2), of which the earliest is the reset synchronizer clocked early on purpose | run 08, `implementation_report.py` |
-| clock slew at `SS_aged` | 60 ps | 60.4 ps, 16 pins above 60 ps at placement parasitics (open); run 08's routed 07c tree, extracted: 94.3 ps, 429 pins | probe 08d (flow 0a8f7f6) and run 08, `implementation_report.py` |
-| SLVT share | at most 25% | 0.24% | run 08, routed, `implementation_report.py` |
+| setup after the clock tree, `SS_aged`, func | met | -0.03 ps (TNS -0.05 ps, open) at placement parasitics | run 09, flow 362ec43 |
+| hold after the clock tree | met | met at the 5 ps margin (worst +1.42 ps), 12,649 hold buffers | run 09, flow 362ec43 |
+| routed setup and hold, extracted, both modes | met | setup -29.2 ps at `SS_aged` in func (148 endpoints, TNS -0.970 ns, open); hold -9.0 ps at FF (97 endpoints) and -2.8 ps at `SS_aged` (1), both modes (open); TT and shift-mode setup met | run 09, `signoff` (slack) |
+| equivalence and gate-level tests of the routed netlist | pass | pass: equiv and rtl 6 of 6, gatesim 24 of 24 | run 09, `signoff` (equiv, rtl, gatesim) |
+| LVS | pass | pass (metal and vias traced to every pin, SRAMs as black boxes) | run 09, `signoff` (lvs) |
+| DRC | no class beyond a stock block's | pass on 166 of 828 windows drawn by `signoff` | run 09, `signoff` (drc) |
+| global route overflow | none | none; 25.8% of the resources used | run 09 |
+| detailed route violations | none | none after 8 iterations (1 h 55 min at 14 threads) | run 09 |
+| clock skew at `clk` registers, `SS_aged` | low | routed and extracted: latency 438.7 to 517.4 ps (mean 491.0), of which the earliest is the reset synchronizer clocked early on purpose | run 09, `implementation_report.py` |
+| clock slew at `SS_aged` | 60 ps | 102.1 ps routed and extracted, 403 pins above 60 ps (open); 120.9 ps, 49 pins at placement parasitics | run 09, `implementation_report.py` |
+| SLVT share | at most 25% | 0.22% | run 09, routed, `implementation_report.py` |
+| static IR drop | 3% per rail | VSS 2.43% (17.0 mV) at the workload's power, fed at the M9 pins; VDD not finished | run 09, `signoff` (ir) |
 | die | 1.6:1 at 46% starting utilization | 355.968 by 222.480 um, 46.00% (frozen RTL) | `flow/floorplan.py` on the synthesis of 1818264 |
-| mutants | 26 of 30, 14 of 20 in control | 47 caught, 5 proved equal, 3 survivors | CI of 2711b74 |
+| mutants | 26 of 30, 14 of 20 in control | 47 caught, 5 proved equal, 3 survivors (CI of 2711b74); 46 caught, 4 proved equal, 4 survivors (run 09, new survivor 24) | CI of 2711b74; run 09, `signoff` (mutants) |
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | CI of 2711b74 |
 | protocol models | no error | both pass | `make model`, 2240d77 |
 
 Closed so far: the function checks of `signoff` (lock, design, bench, coverage, mutants), the
 reference model's self-test, the floorplan check and its refusal of a moved pin, `signoff run
---early` on the placed and clock-tree databases, and global routing without overflow. On run 08's
-routed layout: `signoff`'s placement, grid, crossings, macros, LVS, parasitics and corners checks;
-the scan shift simulation through all 16 chains of the routed netlist; the reserved-track check on
-routed wires and on the abstract; the four-state reset simulation; and each own check's refusal of
-its bad input. Open items stand in `signoff/pending`, with their figures and causes, and the run
-record `runs/r08_power_grid.rst` lists every check of run 08. CI takes about an hour against its
-20-minute aim (63 min 18 s for 0a8f7f6 on a clean clone beside a routing ECO, 58 min 45 s for
-fea081e alone), most of it in global placement.
+--early` on the placed and clock-tree databases, global routing without overflow and detailed
+routing without violations. On run 09's routed layout (flow of 362ec43): `signoff`'s design,
+size, bench, structure, coverage, mutants, equiv, rtl, gatesim, crossings, placement, lvs, drc
+(166 of 828 windows), power, grid, parasitics, macros and corners checks; the scan shift
+simulation through all 16 chains of the routed netlist; the reserved-track check on routed wires
+and on the abstract; the four-state reset simulation; and each own check's refusal of its bad
+input. Open items stand in `signoff/pending`, with their figures and causes, and the run record
+`runs/r09_rebuild.rst` lists every check of run 09. CI takes about an hour against its 20-minute
+aim (61 min 15 s for 362ec43 on a clean clone beside the clock-tree and global-route stages),
+most of it in placement.
 
 ## Tools
 
