@@ -121,6 +121,88 @@ source [file join $flow_dir balance_clock.tcl]
 estimate_parasitics -placement
 puts "post_cts: [strengthen_slow_drivers [trunk_nets]] trunk drivers made BUFx16f after balancing"
 
+# every clock net within the clock slew limit
+# The passes above see only nets that the tree builder's clkbuf_* cells drive and that clock no
+# register or gate copy themselves. In run 09 five level-4 nets of the register tree (BUFx12f
+# with 13 loads 60 to 100 um away, clknet_4_5_0_clk_regs the worst) and leaf nets up to 68.8 ps
+# were left over the 60 ps limit; which of those tests passed the five over was not read, and
+# the lists below print each slow net's driver and leaf class. Every clock net that a buffer drives
+# is read here at 50 ps, which leaves 10 ps for the routed wire: its driver is upsized a step
+# (BUFx4, BUFx8, BUFx12f, BUFx16f), twice at most, and a net that still slews over 50 ps with a
+# BUFx16f gets a BUFx12f repeater half way to the loads more than 40 um from its driver.
+set ::buffer_steps {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+proc slow_clock_nets {limit} {
+  set slow {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set slew [worst_load_slew $net]
+    if {$slew > $limit} {
+      lappend slow [list $net $slew]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $slow]
+}
+proc report_slow_clock_nets {slow label} {
+  puts "post_cts: [llength $slow] clock nets over 50 ps $label"
+  foreach entry [lrange $slow 0 9] {
+    lassign $entry net slew
+    set driver [clock_driver $net]
+    puts [format "post_cts:   %6.1f ps  %s  %s %s  leaf %d  loads %d" $slew [$net getName] \
+      [$driver getName] [[$driver getMaster] getName] [is_leaf_clock_net $net] [llength [$net getITerms]]]
+  }
+}
+set clock_upsized 0
+for {set round 0} {$round < 2} {incr round} {
+  set slow [slow_clock_nets 50.0]
+  report_slow_clock_nets $slow "before upsizing round [expr {$round + 1}]"
+  set changed 0
+  foreach entry $slow {
+    set driver [clock_driver [lindex $entry 0]]
+    set step [lsearch -exact $::buffer_steps [[$driver getMaster] getName]]
+    if {$step < 0 || $step == [llength $::buffer_steps] - 1} {
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster [lindex $::buffer_steps [expr {$step + 1}]]]
+    incr changed
+  }
+  incr clock_upsized $changed
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set near_span [expr {40 * [$block getDbUnitsPerMicron]}]
+set clock_repeaters 0
+foreach entry [slow_clock_nets 50.0] {
+  set net [lindex $entry 0]
+  set driver [clock_driver $net]
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $near_span} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+  }
+  if {[llength $far] < 2} {
+    continue
+  }
+  set repeater [group_buffer $split_master "clock_slew_repeater_[incr clock_repeaters]" $net $far]
+  [[$repeater findITerm Y] getNet] setSigType CLOCK
+  lassign [$repeater getLocation] x y
+  $repeater setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+}
+estimate_parasitics -placement
+report_slow_clock_nets [slow_clock_nets 50.0] "after $clock_upsized upsized drivers and $clock_repeaters repeaters"
+
 # scan chains in leaf order
 source [file join $flow_dir scan.tcl]
 restitch_by_leaf
@@ -170,7 +252,21 @@ estimate_parasitics -placement
 # The restitched chains run from leaf group to leaf group, and their scan-input nets are longer
 # than the ones that placement's repair saw (up to 1.1 ns of slew in run 08), so slew and
 # capacitance are repaired again ahead of setup and hold.
+# The functional SDC holds scan_en and test_mode at 0, and the timer then gives their nets no
+# slew, so no repair saw their buffer trees: in run 09 signoff read 1,547 scan-enable buffer
+# inputs, 147 test-mode buffer pins and 364 flop SE pins over 120 ps. Design repair runs with
+# both ports free, and timing repair under the functional case analysis again.
+# Routed and extracted, run 09 came out worse than these placement estimates: 403 further pins
+# over 120 ps (up to about 220 ps), setup 29 ps short on the reset path into the clock-gate
+# enables where this repair had left -0.03 ps, and hold 9 ps short at FF on SRAM write data
+# where it had left the 5 ps margin. This stage therefore repairs slew to 20% under the limit,
+# setup to 10 ps and hold to 15 ps of margin. Placement keeps the flow's defaults.
+set ::env(SLEW_MARGIN) 20
+set ::env(SETUP_SLACK_MARGIN) 10
+set ::env(HOLD_SLACK_MARGIN) 15
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
