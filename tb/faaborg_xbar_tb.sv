@@ -886,9 +886,10 @@ module faaborg_xbar_tb;
     hash_settle = -1;
   endfunction
 
+  // In test mode rst_n reaches the logic without its synchronizer, so only the reset itself is quiet.
   function automatic void check_quiet();
     if (powerup_edges < 4) return;
-    if (rst_n === 1'b1 && release_edges >= 2) return;
+    if (rst_n === 1'b1 && (release_edges >= 2 || test_mode === 1'b1)) return;
     if (sh_req_ready !== '0) fail($sformatf("sh_req_ready %b high in reset or in the two edges after it", sh_req_ready));
     if (sh_rd_valid !== '0) fail($sformatf("sh_rd_valid %b high in reset or in the two edges after it", sh_rd_valid));
     if (sl_req_valid !== '0) fail($sformatf("sl_req_valid %b high in reset or in the two edges after it", sl_req_valid));
@@ -1908,6 +1909,32 @@ module faaborg_xbar_tb;
     end
     readback("reset");
     expect_idle_status("reset");
+    reg_held_across_reset();
+  endtask
+
+  // The front end keeps the fields it took when the access started, and the fabric
+  // performs that copy after its reset. The pins move to another register meanwhile.
+  task automatic reg_held_across_reset();
+    bit [31:0] data;
+    @(negedge clk);
+    #0.21;
+    rst_n = 1'b0;
+    ack_forbidden = 1'b1;
+    reg_op(REG_OP_RAISE, 1'b1, REG_RESERVE, 32'h0000_2468, data);
+    repeat (2) @(posedge reg_clk);
+    #0.1;
+    reg_addr = REG_CREDIT + 8'd1;
+    reg_wdata = 32'h0000_1111;
+    repeat (3) @(posedge reg_clk);
+    @(negedge clk);
+    ack_forbidden = 1'b0;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    reg_op(REG_OP_WAIT_ACK, 1'b0, 8'd0, 32'd0, data);
+    reg_op(REG_OP_DROP, 1'b0, 8'd0, 32'd0, data);
+    reg_expect(REG_RESERVE, 32'h0000_2468, "write held across a fabric reset");
+    reg_expect(REG_CREDIT + 8'd1, CREDIT_RESET, "write held across a fabric reset, pins moved after it started");
+    reg_write_word(REG_RESERVE, RESERVE_RESET);
   endtask
 
   // A fabric reset with reads held at slices 1 and 3, answers waiting in the reorder
@@ -1994,6 +2021,7 @@ module faaborg_xbar_tb;
   task automatic test_reg_reset();
     bit [31:0] data;
     longint delivered;
+    int waited;
     default_models();
     make_pools(32, 8);
     reg_write_word(REG_HASH, 32'd2);
@@ -2070,6 +2098,28 @@ module faaborg_xbar_tb;
     reg_rst_n = 1'b1;
     reg_op(REG_OP_NOW, 1'b0, REG_ID, 32'd0, data);
     if (data !== ID_VALUE) fail($sformatf("ID reads %h in test mode in the first access after a register port reset", data));
+
+    // fabric reset in test mode
+    @(negedge clk);
+    #0.21;
+    rst_n = 1'b0;
+    #0.1;
+    if (sh_req_ready !== '0 || sh_rd_valid !== '0 || sl_req_valid !== '0 || sl_rsp_ready !== '0)
+      fail($sformatf("test mode: sh_req_ready %b, sh_rd_valid %b, sl_req_valid %b, sl_rsp_ready %b as rst_n fell",
+                     sh_req_ready, sh_rd_valid, sl_req_valid, sl_rsp_ready));
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #0.1;
+      waited++;
+    end while ((sh_req_ready !== '1 || sl_rsp_ready !== '1) && waited < 4);
+    if (sh_req_ready !== '1 || sl_rsp_ready !== '1)
+      fail($sformatf("test mode: sh_req_ready %b, sl_rsp_ready %b four cycles after rst_n rose", sh_req_ready, sl_rsp_ready));
+    reg_expect(REG_HASH, 32'd0, "after a fabric reset in test mode");
+    reg_expect(REG_CREDIT + 8'd2, CREDIT_RESET, "after a fabric reset in test mode");
     @(negedge clk);
     test_mode = 1'b0;
 
