@@ -122,14 +122,13 @@ estimate_parasitics -placement
 puts "post_cts: [strengthen_slow_drivers [trunk_nets]] trunk drivers made BUFx16f after balancing"
 
 # every clock net within the clock slew limit
-# The passes above see only nets that the tree builder's clkbuf_* cells drive and that clock no
-# register or gate copy themselves. In run 09 five level-4 nets of the register tree (BUFx12f
-# with 13 loads 60 to 100 um away, clknet_4_5_0_clk_regs the worst) and leaf nets up to 68.8 ps
-# were left over the 60 ps limit; which of those tests passed the five over was not read, and
-# the lists below print each slow net's driver and leaf class. Every clock net that a buffer drives
-# is read here at 50 ps, which leaves 10 ps for the routed wire: its driver is upsized a step
-# (BUFx4, BUFx8, BUFx12f, BUFx16f), twice at most, and a net that still slews over 50 ps with a
-# BUFx16f gets a BUFx12f repeater half way to the loads more than 40 um from its driver.
+# The split above hangs its group buffers on the parent net at the groups' centres, up to
+# 100 um from a BUFx12f that the upsizing passes leave alone, and balancing adds buffers too.
+# In run 09 that left nets of the register tree at up to 121 ps (clknet_4_5_0_clk_regs, 14
+# loads), and leaf nets up to 68.8 ps once routed. Every clock net that a buffer drives is read
+# here at 50 ps, which leaves 10 ps for the routed wire. Its driver is upsized a step at a time
+# up to BUFx16f, and then its loads more than 40 um away are split into groups of four, each
+# behind a BUFx12f half way between the driver and the group.
 set ::buffer_steps {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 proc slow_clock_nets {limit} {
   set slow {}
@@ -157,50 +156,57 @@ proc report_slow_clock_nets {slow label} {
       [$driver getName] [[$driver getMaster] getName] [is_leaf_clock_net $net] [llength [$net getITerms]]]
   }
 }
+set near_span [expr {40 * [$block getDbUnitsPerMicron]}]
 set clock_upsized 0
-for {set round 0} {$round < 2} {incr round} {
+set clock_repeaters 0
+for {set round 1} {$round <= 4} {incr round} {
   set slow [slow_clock_nets 50.0]
-  report_slow_clock_nets $slow "before upsizing round [expr {$round + 1}]"
-  set changed 0
+  report_slow_clock_nets $slow "in round $round"
+  if {![llength $slow]} {
+    break
+  }
   foreach entry $slow {
-    set driver [clock_driver [lindex $entry 0]]
-    set step [lsearch -exact $::buffer_steps [[$driver getMaster] getName]]
-    if {$step < 0 || $step == [llength $::buffer_steps] - 1} {
+    set net [lindex $entry 0]
+    set driver [clock_driver $net]
+    set master [[$driver getMaster] getName]
+    regexp {^BUFx(\d+)} $master -> size
+    set stronger ""
+    foreach candidate $::buffer_steps {
+      regexp {^BUFx(\d+)} $candidate -> candidate_size
+      if {$candidate_size > $size} {
+        set stronger $candidate
+        break
+      }
+    }
+    if {$stronger ne ""} {
+      $driver swapMaster [[ord::get_db] findMaster $stronger]
+      incr clock_upsized
       continue
     }
-    $driver swapMaster [[ord::get_db] findMaster [lindex $::buffer_steps [expr {$step + 1}]]]
-    incr changed
-  }
-  incr clock_upsized $changed
-  if {!$changed} {
-    break
+
+    # already strongest: far loads in groups of four, each behind a repeater half way
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $near_span} {
+          lappend far [list $iterm $x $y]
+        }
+      }
+    }
+    if {[llength $far] < 2} {
+      continue
+    }
+    foreach group [split_by_location $far 4 $near_span] {
+      set repeater [group_buffer $split_master "clock_slew_repeater_[incr clock_repeaters]" $net $group]
+      [[$repeater findITerm Y] getNet] setSigType CLOCK
+      lassign [$repeater getLocation] x y
+      $repeater setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+    }
   }
   estimate_parasitics -placement
 }
-set near_span [expr {40 * [$block getDbUnitsPerMicron]}]
-set clock_repeaters 0
-foreach entry [slow_clock_nets 50.0] {
-  set net [lindex $entry 0]
-  set driver [clock_driver $net]
-  lassign [$driver getLocation] driver_x driver_y
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $near_span} {
-        lappend far [list $iterm $x $y]
-      }
-    }
-  }
-  if {[llength $far] < 2} {
-    continue
-  }
-  set repeater [group_buffer $split_master "clock_slew_repeater_[incr clock_repeaters]" $net $far]
-  [[$repeater findITerm Y] getNet] setSigType CLOCK
-  lassign [$repeater getLocation] x y
-  $repeater setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
-}
-estimate_parasitics -placement
 report_slow_clock_nets [slow_clock_nets 50.0] "after $clock_upsized upsized drivers and $clock_repeaters repeaters"
 
 # scan chains in leaf order
