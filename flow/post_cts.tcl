@@ -275,6 +275,15 @@ repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing_helper
 detailed_placement
+
+# second hold pass
+# The combined pass above stopped with RSZ-0064 and left about 800 endpoints up to 60 ps short
+# at FF (scan inputs from their ports, SRAM write data), although their setup slack is over
+# 300 ps. A hold-only pass on the legalized result, tried on the clock-tree database of
+# 3fb3913, mended them all with 2,507 buffers, leaving setup as it was.
+estimate_parasitics -placement
+repair_timing_helper -hold
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew
