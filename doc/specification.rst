@@ -1267,6 +1267,14 @@ register group, and a branch that is early gets a chain of buffers at its input,
 in the tree as it can go without making another register late. The SRAM clock pins join the
 flops' tree and are balanced with it, with no separate macro tree.
 
+After balancing, every clock net is read against 50 ps rather than 60 ps, which leaves 10 ps for
+the routed wire. A slow net's driver is upsized a step at a time up to ``BUFx16f``, and if it
+still slews too much, its loads more than 40 um away are split into groups of four behind
+repeaters half way. The repair after the tree then works to margins that cover the gap between
+placement estimates and the routed, extracted layout of run 09: slew to 20% under the 120 ps
+limit (routed pins reached about 220 ps), setup to 10 ps (29 ps were lost on the reset path) and
+hold to 15 ps (14 ps were lost on SRAM write data at ``FF``).
+
 Libraries and grade
 -------------------
 

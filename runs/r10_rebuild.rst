@@ -1,0 +1,223 @@
+Run 10: slew, clock slew and hold margins in the clock-tree stage
+=================================================================
+
+Run 10 is the committed flow of 0d4a0e6 from synthesis to GDS on the frozen RTL: ``make
+place``, ``make cts``, ``make grt``, ``make route`` and ``make final``. The build folder was
+empty, so every stage ran. Placement repeats run 09 exactly (same flow files). The clock-tree
+stage carries the fixes that run 09's sign-off called for.
+
+Changes
+-------
+
+* ``flow/post_cts.tcl``, design repair after the scan restitch runs with ``scan_en`` and
+  ``test_mode`` free of case analysis. The functional SDC holds both at 0, and the timer then gives
+  their nets no slew, so no repair had seen their buffer trees (run 09: 2,058 pins over 120 ps on
+  those trees). Timing repair runs under the functional case analysis again.
+* The same stage repairs to margins that cover run 09's gap between placement estimates and the
+  routed, extracted layout: slew 20% under the limit, setup 10 ps, hold 15 ps. Placement keeps
+  the flow's defaults.
+* A clock-slew pass after balancing reads every clock net that a buffer drives against 50 ps. It
+  upsizes the driver a step at a time up to ``BUFx16f``, and then splits the loads more than 40
+  um away into groups of four behind ``BUFx12f`` repeaters half way. The cause of run 09's
+  121 ps nets was read from the pass's own listing: the trunk split hangs its group buffers on
+  the parent net at the groups' centres, 60 to 100 um from a ``BUFx12f`` that the older passes
+  only upsize when it is a ``BUFx8``.
+* A hold-only repair pass after legalization (see below).
+
+Two clock-tree runs came before the one routed here. The first (5f4f01d) was stopped in its
+repair, once its clock-slew pass had left a single repeater for 13 far loads at 70.9 ps, and the
+pass was rewritten to split far loads into groups of four (3fb3913). The second ran to the end
+but left the hold misses described below, and its global route was stopped.
+
+Stages
+------
+
+Threads: placement and clock tree 8, global route 14, detailed route 14, final 14, given on
+make's command line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis, floorplan and placement
+     - 35 min 16 s
+     - setup WNS -48.1 ps before repair (TNS -6.60 ns), -2.6 ps after (TNS -4.9 ps), as run 09
+   * - clock tree and its repair
+     - 42 min 0 s
+     - setup +2.09 ps, hold +14.89 ps (both corners loaded, placement parasitics); 212,251
+       instances
+   * - global route
+     - 23 min 11 s
+     - overflow 0 after the extra iterations, 26.17% of resources used, 1,859,304 um;
+       antenna check 0 and 0
+   * - detailed route
+     - 1 h 27 min (pin access about 13 min)
+     - 0 violations after iteration 7; 1,511,337 um of wire, 1,985,196 vias; peak 31.7 GB;
+       antenna check 0 net and 0 pin violations
+   * - fill, final report, GDS
+     - 15 min 47 s
+     - the flow's own drop analysis reads 7.34% on VDD with its default activity, fed over the
+       M9 pin ends (run 09: 6.35%; not the sign-off figure)
+
+The clock-tree stage, in order: the same split, upsizing and balancing as run 09 (32 trunk nets
+behind 130 buffers, 802 balancing buffers), then the new clock-slew pass::
+
+    post_cts: 17 clock nets over 50 ps in round 1
+    post_cts:    121.0 ps  clknet_4_5_0_clk_regs  clkbuf_4_5_0_clk_regs BUFx12f_ASAP7_75t_L  leaf 0  loads 14
+    post_cts:     88.7 ps  clknet_4_14_0_clk_regs  clkbuf_4_14_0_clk_regs BUFx12f_ASAP7_75t_L  leaf 0  loads 8
+    ...
+    post_cts: 10 clock nets over 50 ps in round 2
+    post_cts: 1 clock nets over 50 ps in round 3
+    post_cts: 0 clock nets over 50 ps after 19 upsized drivers and 19 repeaters
+
+Design repair with the test ports free found 2,164 slew and 8 capacitance violations (run 09: 68
+and 8) and inserted 3,791 buffers on 1,678 nets. Setup repair to the 10 ps margin treated 1,434
+endpoints. The combined setup and hold call then found 25,778 endpoints under the 15 ps hold
+margin, inserted 16,025 hold buffers and stopped with ``RSZ-0064`` at -60.4 ps (TNS -10.9 ns),
+with its worst endpoint unchanged from the start. The unrepaired paths ran from the scan-input
+ports to the first flop of each chain, into the SRAM write-data pins and into a few functional
+inputs, and their setup slack was over 300 ps. A hold-only call on that database in a separate
+session reached +15.0 ps with 2,507 buffers, so the stage now ends with a hold-only pass after
+legalization. In the run it found 3,072 endpoints and inserted 4,794 buffers, and the stage
+ended at +14.89 ps hold and +2.09 ps setup.
+
+``implementation_report.py`` on the clock-tree database (placement parasitics) now passes every
+item: clock slew worst 59.9 ps over 48,256 clock pins, none above 60 ps (run 09: 120.9 ps, 49
+pins). The worst pins are flops behind clock-gate copies (``ICGx4`` with up to 16 flops), which
+the pass does not resize. ``clk`` register latency 467.7 / 519.0 / 555.0 ps, SRAMs 509.1 to
+534.9 ps; SLVT 0.76%; utilization 44.31% of the core less SRAMs.
+
+Detailed route, violations after each iteration::
+
+    iteration 0   25.2 min   49,946   (run 09: 50,480 in 40.9 min)
+    iteration 1   28.4 min    4,804   (4,567)
+    iteration 2   11.7 min    2,509   (2,309)
+    iteration 3    3.6 min       57   (30)
+    iterations 4 to 7        6, 1, 1, 0
+
+Timing at global route
+----------------------
+
+A probe on the global-route database (``5_1_grt.odb`` and its SDC, both corners, parasitics
+from the global route, one thread) read setup -28.3 ps (TNS -2.24 ns, 285 endpoints) and hold
++5.94 ps. The setup misses are a new class. They end at clock-gate copy enables in the local
+crossbars, the port ingress and the slice interfaces, and mostly start at the port ingress's
+``entry_slice`` and ``entry_write`` registers (123 endpoints from port 6's ``entry_slice[0]``
+alone), through about 16 levels of arbitration logic, where the enable pin needs 52.9 ps of
+setup. Only 15 start at the fabric reset synchronizer, which was run 09's class. The same probe
+then ran ``repair_timing -setup -setup_margin 5`` on those parasitics, which reached +5.04 ps
+with 89 cells resized, 4 buffers inserted, 11 removed and 9 pin swaps, and left hold at +5.94
+ps. So a setup repair at global route, or an ECO on the routed database, closes this class at
+small cost. Neither is in the flow yet: the stage skips its repair (``SKIP_INCREMENTAL_REPAIR``)
+and no ECO stage exists.
+
+The same probe listed 670 pins over their slew limit at global-route parasitics under the
+functional case analysis (so the test-enable trees are not among them):
+
+* 457 flop clock pins at up to 64.9 ps against 60 ps, all behind clock-gate copies (request
+  queue entries of the slice interfaces and ROB staging registers). The copies are ``ICGx4``
+  with up to 16 flops, and the clock-slew pass resizes only buffers. The kit also has
+  ``ICGx5`` and ``ICGx8DC``.
+* 213 data pins at up to 238 ps against 120 ps, 418 of all 670 in the ROBs and 230 in the
+  slice interfaces: repair buffers on long nets beside the SRAM columns, clock-gate enables and
+  SRAM write-data pins. The 20% slew margin at placement parasitics did not cover them.
+
+Checks
+------
+
+On run 10's routed database, with the Makefile targets that ``scripts/signoff.sh`` calls. The
+clock-wire and scan checks read ``build/faaborg_xbar/routed.odb`` (the routed database ahead of
+the final stage, same wires) while the final stage ran, and the others read ``6_final.odb``,
+its SPEF and the abstract of ``make views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan-shift``
+     - SCAN SHIFT PASS: 16 chains, 38,204 flops, no mismatch (10 min 38 s)
+   * - ``make scan-shift-refuses``
+     - refused the chain cut at flop 1,272 of chain 3
+   * - ``make reset-xcheck``
+     - RESET XCHECK PASS (RTL, Icarus, four-state)
+   * - ``make reset-xcheck-refuses``
+     - refused the RTL with an unreset ``rd_valid``
+   * - ``make clock-wires``
+     - FAIL: 343.5 um of trunk wire off M6 and M7 beyond pin-access stubs, on 133 of 524 trunk
+       nets (``net65447`` 36.85 um, then nets such as ``clknet_leaf_12_clk`` at up to 9.9 um,
+       which feed a balancing buffer and so count as trunk), and 445.7 um in stubs of at most
+       1 um; trunk wire 5,910.5 um on M6 and 5,574.3 um on M7; every trunk net has the
+       ``clock_trunk`` rule and every leaf net the default
+   * - ``make reserved-tracks``
+     - all 7 items pass (394 M7 patches not read, as the script states)
+   * - ``make implementation-report``
+     - utilization 44.31% of the core less SRAMs (53.21% with them), SLVT 0.76%; ``clk``
+       register latency 429.3 / 482.0 / 521.9 ps, SRAMs 467.6 to 507.7 ps, ``reg_clk`` 88.4
+       to 101.2 ps; FAIL clock slew 66.4 ps, 423 pins over 60 ps, all flops behind clock-gate
+       copies (worst ``g_port[4].u_port_rob/g_stage[3].data[104]``); 470,851 instances of
+       which 267,428 taps, filler and decap
+   * - ``make layout-checks-refuse``
+     - all three cases refused (trunk detour, reserved-track jog, SLVT and weak clock)
+   * - ``make views``
+     - GDS, abstract LEF, Liberty for ``SS_aged`` and FF (one corner a session), netlist, SPEF
+       and SDC written to ``build/views/`` (10 min 27 s)
+
+Before and after, routed and extracted (``implementation_report.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 09
+     - run 10
+   * - clock slew, worst
+     - 102.1 ps
+     - 66.4 ps
+   * - clock pins over 60 ps
+     - 403
+     - 423
+   * - ``clk`` register latency, min / mean / max
+     - 438.7 / 491.0 / 517.4 ps
+     - 429.3 / 482.0 / 521.9 ps
+   * - utilization, core less SRAMs
+     - 41.04%
+     - 44.31%
+   * - SLVT share
+     - 0.22%
+     - 0.76%
+   * - instances after the clock tree
+     - 184,367
+     - 212,251
+
+``.ci/run`` on a clean clone of 3e07fcf with the machine's environment, beside clock-tree and
+global-route runs: 7 passed, 0 failed, 42 min 12 s (placement 31 min 9 s). Its mutants step drew
+49 caught, 5 proved equal and 1 survivor.
+
+Mutants and bench
+-----------------
+
+Two bench checks were added to existing runs (the bench keeps its 12 runs, about 5.3 s of
+simulation in all). ``test=reg_reset`` now pulses ``rst_n`` in test mode with ``scan_en`` low.
+The readies must be low as ``rst_n`` falls and high within four cycles of its rise, and the
+registers must read their reset values. ``test=reset`` now raises a register write while the
+fabric is in reset, moves ``reg_addr`` and ``reg_wdata`` to another register two ``reg_clk``
+edges later, and checks that the write lands where it started. The first catches mutant 9 (the
+reset bypass input inverted), the second mutant 97 (the request level stuck in the start term).
+Mutant 24, a survivor of run 09's draw, was proved equal in this session's draws.
+
+Mutant 95 (``out_far[1]`` of stop 1 inverted) still survives. Its only load picks which of two
+identical half-sector registers takes a beat, so inverting it swaps their roles. A SymbiYosys
+comparison of two copies of ``local_xbar`` group 0, one with ``eject_far[1]`` inverted, on every
+output in every cycle from a zero start (``abc pdr``), passed in 462 s in a scratch folder. It
+is not committed, and ``signoff``'s own proof did not decide this mutant in its time. The same
+set-up with ``eject_valid[1]`` inverted failed at step 1.
+
+Two weaknesses came up and were left alone. The second bench check moves the register fields
+while ``reg_req`` is high, and the interface description does not say whether the fields must
+stay still until ``reg_ack``. If they must, that check drives the pins outside the protocol. And
+``reg_block``'s start term does not depend on ``reg_rst_n``, so a request held high into a
+register-port reset could reload the held copy. That case was not tested, since the master's
+behaviour during that reset is not stated.

@@ -5,20 +5,21 @@ slices. Requests cross two local crossbars onto a six-stop bidirectional ring, a
 back through eight reorder buffers, each a 64x256 SRAM, in request order. The block is one flat
 level, `faaborg_xbar`, in ASAP7 at 1066.7 MHz (937.5 ps) on aged slow-corner libraries.
 
-![Routed layout of run 09: the committed flow of 362ec43 from the floorplan to GDS](runs/r09_final.png)
+![Routed layout of run 10: the committed flow of 0d4a0e6 from synthesis to GDS](runs/r10_final.png)
 
-**Status: not signed off.** The RTL is frozen (see below). Run 09 is the first layout that the
-committed flow builds from the floorplan to GDS (362ec43; record `runs/r09_rebuild.rst`). Global
-route has no overflow, and the detailed route ends with no violation after eight iterations. On
-the whole `signoff` run the function checks pass on the routed netlist (equivalence with the
-synthesized netlist and with the RTL, all gate-level tests), as do LVS, the sampled DRC, power
-and the grid, and VSS drops 2.43% against the 3% budget. The run had not finished its timing
-audits, VDD's drop, the clock checks and the router's check when this was written. Routed setup
-misses by 29.2 ps and hold by 9.0 ps at FF, and 2,937 pins break the slew limit. Most of those
-(2,058) lie on the scan-enable and test-mode trees, most likely because the flow repairs with the
-functional SDC, which holds those nets constant; the rest are flop clock pins over 60 ps,
-clock-gate enables and some logic pins. The clock slew (102.1 ps routed against 60 ps) and
-the all-port throughput goals are open too (see below).
+**Status: not signed off.** The RTL is frozen (see below). Run 10 is the committed flow of
+0d4a0e6 from synthesis to GDS (record `runs/r10_rebuild.rst`). Its clock-tree stage now repairs
+the scan-enable and test-mode trees, reads every clock net against 50 ps, and repairs to slew,
+setup and hold margins, with a hold-only pass at its end. Global route has no overflow, and
+the detailed route ends with no violation after eight iterations. `signoff` has not been run on
+run 10. On run 09 (record `runs/r09_rebuild.rst`) the whole `signoff` run passed the function
+checks on the routed netlist, LVS, the sampled DRC, power and the grid, and did not finish its
+timing audits. Open against run 10, from probes at global-route parasitics: setup -28.3 ps on
+clock-gate enables behind the crossbar arbitration (a setup repair on those parasitics reached
++5.0 ps with 89 cells resized), 457 flop clock pins at up to 64.9 ps behind clock-gate copies,
+and 213 data pins over the 120 ps slew limit. Routed and extracted, the clock slew is 66.4
+ps on 423 flop clock pins behind clock-gate copies (run 09: 102.1 ps), the scan shift passes
+through all 16 chains of the routed netlist, and the reserved M7 tracks are clear.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in this README and in the
 specification (section "RTL freeze"). The outline follows from its synthesized area with every
@@ -30,31 +31,32 @@ finding or a failing test.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lone port reading | 1.0 beat per cycle | 1.0 | bench `test=lone_read`, CI of 2711b74 |
-| all ports reading, total | 64 B per cycle | 58.39 (open) | bench `test=workload`, CI of 2711b74 |
-| all ports reading, least port | 0.5 beat per cycle | 0.456 (open) | bench `test=workload`, CI of 2711b74 |
-| request latency, no contention | at most 9 cycles | 6 | bench `test=latency`, CI of 2711b74 |
-| read latency, no contention | at most 13 cycles | 11 | bench `test=latency`, CI of 2711b74 |
-| lone port writing | reported | 0.75 flits per cycle | bench `test=lone_write`, CI of 2711b74 |
+| lone port reading | 1.0 beat per cycle | 1.0 | bench `test=lone_read`, CI of 3e07fcf |
+| all ports reading, total | 64 B per cycle | 58.39 (open) | bench `test=workload`, CI of 3e07fcf |
+| all ports reading, least port | 0.5 beat per cycle | 0.456 (open) | bench `test=workload`, CI of 3e07fcf |
+| request latency, no contention | at most 9 cycles | 6 | bench `test=latency`, CI of 3e07fcf |
+| read latency, no contention | at most 13 cycles | 11 | bench `test=latency`, CI of 3e07fcf |
+| lone port writing | reported | 0.75 flits per cycle | bench `test=lone_write`, CI of 3e07fcf |
 | synthesized cells | about 50,000 planned, 150,000 logic cells at most | 149,718, of which 134,234 logic (buffers and ties aside), 38,374 flops | flow synthesis, run 04, 6b75e3c |
 | synthesized cells, frozen RTL | as above | 149,320, 38,374 flops | flow synthesis of the RTL of 1818264 |
 | placed setup WNS at `SS_aged`, func | within 47 ps of met at placement | -3.5 ps after repair (TNS -0.09 ns), -66.3 ps before | run 04, 6b75e3c |
 | placed setup WNS, frozen RTL | within 47 ps of met at placement | -3.3 ps after repair (TNS -9.8 ps), -71.5 ps before | CI of 033e6f6 |
-| setup after the clock tree, `SS_aged`, func | met | -0.03 ps (TNS -0.05 ps, open) at placement parasitics | run 09, flow 362ec43 |
-| hold after the clock tree | met | met at the 5 ps margin (worst +1.42 ps), 12,649 hold buffers | run 09, flow 362ec43 |
+| setup after the clock tree, `SS_aged`, func | met | +2.09 ps at placement parasitics; -28.3 ps at global-route parasitics (285 endpoints, open) | run 10, flow 0d4a0e6 |
+| hold after the clock tree | met | +14.89 ps at placement parasitics, +5.94 ps at global-route parasitics, 20,819 hold buffers | run 10, flow 0d4a0e6 |
 | routed setup and hold, extracted, both modes | met | setup -29.2 ps at `SS_aged` in func (148 endpoints, TNS -0.970 ns, open); hold -9.0 ps at FF (97 endpoints) and -2.8 ps at `SS_aged` (1), both modes (open); TT and shift-mode setup met | run 09, `signoff` (slack) |
+| routed setup and hold, run 10 | met | not yet judged by `signoff` (see the run record) | run 10 |
 | equivalence and gate-level tests of the routed netlist | pass | pass: equiv and rtl 6 of 6, gatesim 24 of 24 | run 09, `signoff` (equiv, rtl, gatesim) |
 | LVS | pass | pass (metal and vias traced to every pin, SRAMs as black boxes) | run 09, `signoff` (lvs) |
 | DRC | no class beyond a stock block's | pass on 166 of 828 windows drawn by `signoff` | run 09, `signoff` (drc) |
-| global route overflow | none | none; 25.8% of the resources used | run 09 |
-| detailed route violations | none | none after 8 iterations (1 h 55 min at 14 threads) | run 09 |
-| clock skew at `clk` registers, `SS_aged` | low | routed and extracted: latency 438.7 to 517.4 ps (mean 491.0), of which the earliest is the reset synchronizer clocked early on purpose | run 09, `implementation_report.py` |
-| clock slew at `SS_aged` | 60 ps | 102.1 ps routed and extracted, 403 pins above 60 ps (open); 120.9 ps, 49 pins at placement parasitics | run 09, `implementation_report.py` |
-| SLVT share | at most 25% | 0.22% | run 09, routed, `implementation_report.py` |
+| global route overflow | none | none; 26.2% of the resources used | run 10 |
+| detailed route violations | none | none after 8 iterations (1 h 27 min at 14 threads) | run 10 |
+| clock skew at `clk` registers, `SS_aged` | low | routed and extracted: latency 429.3 to 521.9 ps (mean 482.0), of which the earliest is the reset synchronizer clocked early on purpose | run 10, `implementation_report.py` |
+| clock slew at `SS_aged` | 60 ps | 66.4 ps routed and extracted, 423 flop clock pins behind clock-gate copies above 60 ps (open); 59.9 ps at placement parasitics (run 09: 102.1 ps routed) | run 10, `implementation_report.py` |
+| SLVT share | at most 25% | 0.76% | run 10, routed, `implementation_report.py` |
 | static IR drop | 3% per rail | VSS 2.43% (17.0 mV) at the workload's power, fed at the M9 pins; VDD not finished | run 09, `signoff` (ir) |
 | die | 1.6:1 at 46% starting utilization | 355.968 by 222.480 um, 46.00% (frozen RTL) | `flow/floorplan.py` on the synthesis of 1818264 |
-| mutants | 26 of 30, 14 of 20 in control | 47 caught, 5 proved equal, 3 survivors (CI of 2711b74); 46 caught, 4 proved equal, 4 survivors (run 09, new survivor 24) | CI of 2711b74; run 09, `signoff` (mutants) |
-| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | CI of 2711b74 |
+| mutants | 26 of 30, 14 of 20 in control | 49 caught, 5 proved equal, 1 survivor (mutant 95, see `runs/r10_rebuild.rst`) | CI of 3e07fcf on a clean clone |
+| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | CI of 3e07fcf |
 | protocol models | no error | both pass | `make model`, 2240d77 |
 
 Closed so far: the function checks of `signoff` (lock, design, bench, coverage, mutants), the
@@ -62,13 +64,13 @@ reference model's self-test, the floorplan check and its refusal of a moved pin,
 --early` on the placed and clock-tree databases, global routing without overflow and detailed
 routing without violations. On run 09's routed layout (flow of 362ec43): `signoff`'s design,
 size, bench, structure, coverage, mutants, equiv, rtl, gatesim, crossings, placement, lvs, drc
-(166 of 828 windows), power, grid, parasitics, macros and corners checks; the scan shift
-simulation through all 16 chains of the routed netlist; the reserved-track check on routed wires
-and on the abstract; the four-state reset simulation; and each own check's refusal of its bad
-input. Open items stand in `signoff/pending`, with their figures and causes, and the run record
-`runs/r09_rebuild.rst` lists every check of run 09. CI takes about an hour against its 20-minute
-aim (61 min 15 s for 362ec43 on a clean clone beside the clock-tree and global-route stages),
-most of it in placement.
+(166 of 828 windows), power, grid, parasitics, macros and corners checks. On run 10's routed
+layout (flow of 0d4a0e6): the scan shift simulation through all 16 chains, the reserved-track
+check on routed wires and on the abstract, the SLVT share and each own check's refusal of its
+bad input; the four-state reset simulation on the RTL. Open items stand in `signoff/pending`,
+with their figures and causes, and the run records `runs/r09_rebuild.rst` and
+`runs/r10_rebuild.rst` list every check of runs 09 and 10. CI takes about 42 minutes against its
+20-minute aim (42 min 12 s for 3e07fcf on a clean clone), most of it in placement.
 
 ## Tools
 
