@@ -221,3 +221,63 @@ stay still until ``reg_ack``. If they must, that check drives the pins outside t
 ``reg_block``'s start term does not depend on ``reg_rst_n``, so a request held high into a
 register-port reset could reload the held copy. That case was not tested, since the master's
 behaviour during that reset is not stated.
+
+Sign-off
+--------
+
+The whole ``signoff`` run was not made on run 10: its timing audits at ``SS_aged`` took over an
+hour on run 09, and the run would not have ended before this record. ``signoff run
+signoff/faaborg_xbar.toml --only slack,electrical,clocks -j 4 --out build/signoff/timing10`` was
+started on the final database once the final stage ended. When this record was written it had no
+verdict, and only its TT and FF sessions of mode ``func`` had written their reports. Read from
+``timing/func/TT`` and ``timing/func/FF`` (routed, extracted by ``signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - slew over the limit
+     - capacitance, fanout
+   * - func, TT
+     - +460.5 ps
+     - +11.9 ps
+     - 37 pins (run 09: 410)
+     - none
+   * - func, FF
+     - +558.0 ps
+     - +1.3 ps (run 09: -9.0 ps)
+     - 42 pins (run 09: 344)
+     - none
+
+No scan-enable or test-mode pin is among the slew misses at either corner. The misses are
+clock-gate enables in the ROBs (up to 189 ps at TT), repair buffers on long ROB nets and a few
+SRAM write-data pins, the same class as the 213 data pins that the global-route probe listed.
+SIGNOFF_SS
+
+What is open
+------------
+
+By class, all in ``signoff/pending``:
+
+* timing: setup at ``SS_aged`` on clock-gate enables behind the arbitration logic (-28.3 ps at
+  global-route parasitics, not yet read from ``signoff``); slew on about 40 data pins at TT and
+  FF (clock-gate enables, long ROB nets, SRAM write data). No ECO stage exists yet.
+* clock: 423 flop clock pins at up to 66.4 ps behind ``ICGx4`` gate copies; 343.5 um of trunk
+  wire below M6 beyond stubs; the trunk width of DR9 cannot be drawn (``trunk_width``).
+* process: CI time; instances (212,251 after the tree, 20,819 of them hold buffers).
+* goals: the all-port throughput figures (DR4).
+* not run on this layout: equiv, rtl, gatesim, LVS, DRC, IR, the clock and constraint checks,
+  and the whole ``signoff`` run.
+
+Closed by this run, against run 09: the slew of the scan-enable and test-mode trees, the
+register-tree nets that slewed up to 121 ps, and hold at FF (+1.3 ps in func, from ``signoff``'s
+report). The hold-only pass also covered the scan-input and SRAM write-data paths that the
+combined pass left at -60 ps.
+
+What to do next, in order: a scripted ECO stage on the routed database (setup, hold and design
+repair on extracted parasitics, then incremental routing), as the global-route probe showed that
+a setup repair of 89 cells closes the enable class; let the clock-slew pass step gate copies up
+to ``ICGx5`` or ``ICGx8DC``; then the whole ``signoff`` run, started as soon as the final stage
+ends.
