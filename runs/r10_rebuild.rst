@@ -229,7 +229,7 @@ The whole ``signoff`` run was not made on run 10: its timing audits at ``SS_aged
 hour on run 09, and the run would not have ended before this record. ``signoff run
 signoff/faaborg_xbar.toml --only slack,electrical,clocks -j 4 --out build/signoff/timing10`` was
 started on the final database once the final stage ended. When this record was written it had no
-verdict, and only its TT and FF sessions of mode ``func`` had written their reports. Read from
+verdict, and its TT and FF sessions of mode ``func`` had written their reports first. Read from
 ``timing/func/TT`` and ``timing/func/FF`` (routed, extracted by ``signoff``):
 
 .. list-table::
@@ -254,7 +254,13 @@ verdict, and only its TT and FF sessions of mode ``func`` had written their repo
 No scan-enable or test-mode pin is among the slew misses at either corner. The misses are
 clock-gate enables in the ROBs (up to 189 ps at TT), repair buffers on long ROB nets and a few
 SRAM write-data pins, the same class as the 213 data pins that the global-route probe listed.
-SIGNOFF_SS
+
+Later in the same run, mode ``shift`` wrote its reports at TT and ``SS_aged``: setup met (+245.8
+ps at ``SS_aged``), hold +14.6 ps at ``SS_aged`` and +11.9 ps at TT, no capacitance miss, and
+661 slew pins at ``SS_aged`` (402 flop clock pins, the clock-slew item, and 259 data pins up to
+232 ps at ``g_port[2].u_port_rob/place58164/A``). Mode ``func`` at ``SS_aged``, which holds the
+main setup figure, had not written its reports when this record was last updated, nor had
+``shift`` at FF.
 
 What is open
 ------------
