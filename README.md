@@ -10,16 +10,19 @@ level, `faaborg_xbar`, in ASAP7 at 1066.7 MHz (937.5 ps) on aged slow-corner lib
 **Status: not signed off.** The RTL is frozen (see below). Run 10 is the committed flow of
 0d4a0e6 from synthesis to GDS (record `runs/r10_rebuild.rst`). Its clock-tree stage now repairs
 the scan-enable and test-mode trees, reads every clock net against 50 ps, and repairs to slew,
-setup and hold margins, with a hold-only pass at its end. Global route has no overflow, and
-the detailed route ends with no violation after eight iterations. `signoff` has not been run on
-run 10. On run 09 (record `runs/r09_rebuild.rst`) the whole `signoff` run passed the function
-checks on the routed netlist, LVS, the sampled DRC, power and the grid, and did not finish its
-timing audits. Open against run 10, from probes at global-route parasitics: setup -28.3 ps on
-clock-gate enables behind the crossbar arbitration (a setup repair on those parasitics reached
-+5.0 ps with 89 cells resized), 457 flop clock pins at up to 64.9 ps behind clock-gate copies,
-and 213 data pins over the 120 ps slew limit. Routed and extracted, the clock slew is 66.4
-ps on 423 flop clock pins behind clock-gate copies (run 09: 102.1 ps), the scan shift passes
-through all 16 chains of the routed netlist, and the reserved M7 tracks are clear.
+setup and hold margins, with a hold-only pass at its end. Global route has no overflow, and the
+detailed route ends with no violation after eight iterations. Routed and extracted, the clock
+slew is 66.4 ps on 423 flop clock pins behind clock-gate copies (run 09: 102.1 ps), the scan
+shift passes through all 16 chains, and the reserved M7 tracks are clear.
+
+The whole `signoff` run has not been made on run 10. A run of its timing groups had not ended
+when this was written. Its reports so far read hold met at every corner written (+1.3 ps at FF,
+where run 09 missed by 9.0 ps) and 37 to 42 slew misses at TT and FF (run 09: 410 and 344), none
+of them on the test-enable trees. Setup at `SS_aged` in mode func was not yet written. A probe at
+global-route parasitics read setup -28.3 ps on clock-gate enables behind the crossbar
+arbitration, which a setup repair on those parasitics closed with 89 cells resized. On run 09
+(record `runs/r09_rebuild.rst`) the whole `signoff` run passed the function checks on the routed
+netlist, LVS, the sampled DRC, power and the grid, and did not finish its timing audits.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in this README and in the
 specification (section "RTL freeze"). The outline follows from its synthesized area with every
