@@ -111,7 +111,8 @@ then ran ``repair_timing -setup -setup_margin 5`` on those parasitics, which rea
 with 89 cells resized, 4 buffers inserted, 11 removed and 9 pin swaps, and left hold at +5.94
 ps. So a setup repair at global route, or an ECO on the routed database, closes this class at
 small cost. Neither is in the flow yet: the stage skips its repair (``SKIP_INCREMENTAL_REPAIR``)
-and no ECO stage exists.
+and no ECO stage exists. ``signoff``'s extracted timing of the routed layout (below) does not
+show this class.
 
 The same probe listed 670 pins over their slew limit at global-route parasitics under the
 functional case analysis (so the test-enable trees are not among them):
@@ -255,21 +256,36 @@ No scan-enable or test-mode pin is among the slew misses at either corner. The m
 clock-gate enables in the ROBs (up to 189 ps at TT), repair buffers on long ROB nets and a few
 SRAM write-data pins, the same class as the 213 data pins that the global-route probe listed.
 
-Later in the same run, mode ``shift`` wrote its reports at TT and ``SS_aged``: setup met (+245.8
-ps at ``SS_aged``), hold +14.6 ps at ``SS_aged`` and +11.9 ps at TT, no capacitance miss, and
-661 slew pins at ``SS_aged`` (402 flop clock pins, the clock-slew item, and 259 data pins up to
-232 ps at ``g_port[2].u_port_rob/place58164/A``). Mode ``func`` at ``SS_aged``, which holds the
-main setup figure, had not written its reports when this record was last updated, nor had
-``shift`` at FF.
+Later in the same run the other four sessions wrote their reports too. Each session's
+``sta.tsv`` lists every endpoint's slack, and counting the negative ones gives the table below
+(routed, extracted by ``signoff``). The run itself still had no verdict when this record was last
+updated, so the electrical and clock items are read from the reports and not from the run.
+
+::
+
+    mode   corner   setup WNS   failing   hold WNS   slew pins over the limit
+    func   SS_aged  -5.8 ps     1         +14.6 ps   661
+    func   TT       +460.5 ps   0         +11.9 ps   37
+    func   FF       +558.0 ps   0         +1.3 ps    42
+    shift  SS_aged  met         0         +14.6 ps   661
+    shift  TT       met         0         +11.9 ps   37
+    shift  FF       met         0         +1.3 ps    42
+
+The one setup miss runs from the shader port ``sh6_req_flit[30]`` (380 ps of external delay)
+through the address hash's XNOR chain into ``g_port[6].u_port_ingress/entry_slice[1]``. Run 09
+missed by 29.2 ps on 148 endpoints. The global-route probe's -28.3 ps on clock-gate enables did
+not appear in ``signoff``'s extracted timing, so the global-route estimate was pessimistic there. At ``SS_aged`` the 661 slew pins are 402 flop clock pins behind
+gate copies (the clock-slew item) and 259 data pins up to 232 ps at
+``g_port[2].u_port_rob/place58164/A``. No capacitance or fanout pin is over.
 
 What is open
 ------------
 
 By class, all in ``signoff/pending``:
 
-* timing: setup at ``SS_aged`` on clock-gate enables behind the arbitration logic (-28.3 ps at
-  global-route parasitics, not yet read from ``signoff``); slew on about 40 data pins at TT and
-  FF (clock-gate enables, long ROB nets, SRAM write data). No ECO stage exists yet.
+* timing: setup -5.8 ps at ``SS_aged`` on one endpoint (the hash path from ``sh6_req_flit[30]``);
+  slew on 259 data pins at ``SS_aged`` and about 40 at TT and FF (clock-gate enables, long ROB
+  nets, SRAM write data). No ECO stage exists yet.
 * clock: 423 flop clock pins at up to 66.4 ps behind ``ICGx4`` gate copies; 343.5 um of trunk
   wire below M6 beyond stubs; the trunk width of DR9 cannot be drawn (``trunk_width``).
 * process: CI time; instances (212,251 after the tree, 20,819 of them hold buffers).
@@ -278,8 +294,9 @@ By class, all in ``signoff/pending``:
   and the whole ``signoff`` run.
 
 Closed by this run, against run 09: the slew of the scan-enable and test-mode trees, the
-register-tree nets that slewed up to 121 ps, and hold at FF (+1.3 ps in func, from ``signoff``'s
-report). The hold-only pass also covered the scan-input and SRAM write-data paths that the
+register-tree nets that slewed up to 121 ps, hold at every corner in both modes (+1.3 ps at FF),
+and all setup misses but one (from 148 endpoints to 1, -29.2 ps to -5.8 ps), all read from
+``signoff``'s reports. The hold-only pass also covered the scan-input and SRAM write-data paths that the
 combined pass left at -60 ps.
 
 What to do next, in order: a scripted ECO stage on the routed database (setup, hold and design
