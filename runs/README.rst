@@ -121,8 +121,8 @@ runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make
    * - 10
      - frozen RTL (1818264); the committed flow of 0d4a0e6 from synthesis (test-enable trees
        repaired, clock-slew pass, repair margins, second hold pass)
-     - routed, filled, GDS, views; ``signoff`` timing groups only (reports read, no verdict)
-     - -5.8 (routed, extracted, ``signoff`` report; 1 endpoint)
+     - routed, filled, GDS, views; ``signoff`` slack and electrical (OPEN), clocks unfinished
+     - -5.8 (routed, extracted, ``signoff``; 1 endpoint)
      - -0.006
      - met at every corner in both modes, +1.3 ps at FF (``signoff`` reports)
      - none (26.2% used)

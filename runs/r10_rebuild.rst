@@ -258,8 +258,10 @@ SRAM write-data pins, the same class as the 213 data pins that the global-route 
 
 Later in the same run the other four sessions wrote their reports too. Each session's
 ``sta.tsv`` lists every endpoint's slack, and counting the negative ones gives the table below
-(routed, extracted by ``signoff``). The run itself still had no verdict when this record was last
-updated, so the electrical and clock items are read from the reports and not from the run.
+(routed, extracted by ``signoff``). The run's slack group then ended OPEN, 41 of 42 items
+passed (``setup/func/SS_aged``: 1 of 81,624 endpoints misses, by 5.816 ps), and its electrical
+group OPEN, 7 of 13 items passed (slew at each corner in both modes, capacitance passes). Its
+clocks group had no result when this record was last updated, so the run has no verdict.
 
 ::
 

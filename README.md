@@ -15,9 +15,9 @@ detailed route ends with no violation after eight iterations. Routed and extract
 slew is 66.4 ps on 423 flop clock pins behind clock-gate copies (run 09: 102.1 ps), the scan
 shift passes through all 16 chains, and the reserved M7 tracks are clear.
 
-The whole `signoff` run has not been made on run 10. A run of its timing groups had no verdict
-when this was written, but all six timing sessions had written their reports. Routed and
-extracted, setup misses by 5.8 ps on one endpoint at `SS_aged` (a shader-port input through the
+The whole `signoff` run has not been made on run 10. In a run of its timing groups, slack ended
+OPEN with 41 of 42 items passed and electrical OPEN with 7 of 13, and clocks had no result when
+this was written. Routed and extracted, setup misses by 5.8 ps on one endpoint at `SS_aged` (a shader-port input through the
 address hash, against 148 endpoints and 29.2 ps in run 09), and hold is met at every corner in
 both modes (+1.3 ps at FF, where run 09 missed by 9.0 ps). Slew is over the limit on 661 pins at
 `SS_aged` (402 of them the gate-copy clock pins) and about 40 at TT and FF, none of them on the
@@ -48,7 +48,7 @@ finding or a failing test.
 | setup after the clock tree, `SS_aged`, func | met | +2.09 ps at placement parasitics; -28.3 ps at global-route parasitics (285 endpoints, a probe) | run 10, flow 0d4a0e6 |
 | hold after the clock tree | met | +14.89 ps at placement parasitics, +5.94 ps at global-route parasitics, 20,819 hold buffers | run 10, flow 0d4a0e6 |
 | routed setup and hold, extracted, both modes | met | setup -29.2 ps at `SS_aged` in func (148 endpoints, TNS -0.970 ns, open); hold -9.0 ps at FF (97 endpoints) and -2.8 ps at `SS_aged` (1), both modes (open); TT and shift-mode setup met | run 09, `signoff` (slack) |
-| routed setup and hold, run 10, both modes | met | setup -5.8 ps at `SS_aged` in func (1 endpoint, open), met elsewhere; hold met at every corner (+1.3 ps at FF) | run 10, `signoff` timing reports of an unfinished run |
+| routed setup and hold, run 10, both modes | met | setup -5.8 ps at `SS_aged` in func (1 endpoint, open), met elsewhere; hold met at every corner (+1.3 ps at FF) | run 10, `signoff` (slack) |
 | equivalence and gate-level tests of the routed netlist | pass | pass: equiv and rtl 6 of 6, gatesim 24 of 24 | run 09, `signoff` (equiv, rtl, gatesim) |
 | LVS | pass | pass (metal and vias traced to every pin, SRAMs as black boxes) | run 09, `signoff` (lvs) |
 | DRC | no class beyond a stock block's | pass on 166 of 828 windows drawn by `signoff` | run 09, `signoff` (drc) |
