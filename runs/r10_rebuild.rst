@@ -117,8 +117,10 @@ show this class.
 The same probe listed 670 pins over their slew limit at global-route parasitics under the
 functional case analysis (so the test-enable trees are not among them):
 
-* 457 flop clock pins at up to 64.9 ps against 60 ps, all behind clock-gate copies (request
-  queue entries of the slice interfaces and ROB staging registers). The copies are ``ICGx4``
+* 457 flop clock pins at up to 64.9 ps against 60 ps. The worst listed are behind clock-gate
+  copies (request queue entries of the slice interfaces and ROB staging registers), and the 402
+  that ``signoff`` later listed at ``SS_aged`` are all driven by ``ICGx4`` copies, read against
+  the routed database. The copies are ``ICGx4``
   with up to 16 flops, and the clock-slew pass resizes only buffers. The kit also has
   ``ICGx5`` and ``ICGx8DC``.
 * 213 data pins at up to 238 ps against 120 ps, 418 of all 670 in the ROBs and 230 in the
@@ -157,8 +159,8 @@ its SPEF and the abstract of ``make views``.
    * - ``make implementation-report``
      - utilization 44.31% of the core less SRAMs (53.21% with them), SLVT 0.76%; ``clk``
        register latency 429.3 / 482.0 / 521.9 ps, SRAMs 467.6 to 507.7 ps, ``reg_clk`` 88.4
-       to 101.2 ps; FAIL clock slew 66.4 ps, 423 pins over 60 ps, all flops behind clock-gate
-       copies (worst ``g_port[4].u_port_rob/g_stage[3].data[104]``); 470,851 instances of
+       to 101.2 ps; FAIL clock slew 66.4 ps, 423 pins over 60 ps (worst
+       ``g_port[4].u_port_rob/g_stage[3].data[104]``); 470,851 instances of
        which 267,428 taps, filler and decap
    * - ``make layout-checks-refuse``
      - all three cases refused (trunk detour, reserved-track jog, SLVT and weak clock)
@@ -288,8 +290,9 @@ By class, all in ``signoff/pending``:
 * timing: setup -5.8 ps at ``SS_aged`` on one endpoint (the hash path from ``sh6_req_flit[30]``);
   slew on 259 data pins at ``SS_aged`` and about 40 at TT and FF (clock-gate enables, long ROB
   nets, SRAM write data). No ECO stage exists yet.
-* clock: 423 flop clock pins at up to 66.4 ps behind ``ICGx4`` gate copies; 343.5 um of trunk
-  wire below M6 beyond stubs; the trunk width of DR9 cannot be drawn (``trunk_width``).
+* clock: 423 clock-network pins over 60 ps, up to 66.4 ps (the 402 that ``signoff`` lists are
+  flops behind ``ICGx4`` gate copies); 343.5 um of trunk wire below M6 beyond stubs; the trunk
+  width of DR9 cannot be drawn (``trunk_width``).
 * process: CI time; instances (212,251 after the tree, 20,819 of them hold buffers).
 * goals: the all-port throughput figures (DR4).
 * not run on this layout: equiv, rtl, gatesim, LVS, DRC, IR, the clock and constraint checks,

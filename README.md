@@ -12,16 +12,17 @@ level, `faaborg_xbar`, in ASAP7 at 1066.7 MHz (937.5 ps) on aged slow-corner lib
 the scan-enable and test-mode trees, reads every clock net against 50 ps, and repairs to slew,
 setup and hold margins, with a hold-only pass at its end. Global route has no overflow, and the
 detailed route ends with no violation after eight iterations. Routed and extracted, the clock
-slew is 66.4 ps on 423 flop clock pins behind clock-gate copies (run 09: 102.1 ps), the scan
-shift passes through all 16 chains, and the reserved M7 tracks are clear.
+slew is 66.4 ps with 423 clock-network pins over 60 ps (run 09: 102.1 ps), the scan shift passes
+through all 16 chains, and the reserved M7 tracks are clear.
 
 The whole `signoff` run has not been made on run 10. In a run of its timing groups, slack ended
 OPEN with 41 of 42 items passed and electrical OPEN with 7 of 13, and clocks had no result when
-this was written. Routed and extracted, setup misses by 5.8 ps on one endpoint at `SS_aged` (a shader-port input through the
-address hash, against 148 endpoints and 29.2 ps in run 09), and hold is met at every corner in
-both modes (+1.3 ps at FF, where run 09 missed by 9.0 ps). Slew is over the limit on 661 pins at
-`SS_aged` (402 of them the gate-copy clock pins) and about 40 at TT and FF, none of them on the
-test-enable trees. On run 09 (record `runs/r09_rebuild.rst`) the whole `signoff` run passed the
+this was written. Routed and extracted, setup misses by 5.8 ps on one endpoint at `SS_aged` (a
+shader-port input through the address hash, against 148 endpoints and 29.2 ps in run 09), and
+hold is met at every corner in both modes (+1.3 ps at FF, where run 09 missed by 9.0 ps). Slew is
+over the limit on 661 pins at `SS_aged` and about 40 at TT and FF, none of them on the
+test-enable trees. At `SS_aged`, 402 of the 661 are flop clock pins, every one of them driven by
+an `ICGx4` gate copy. On run 09 (record `runs/r09_rebuild.rst`) the whole `signoff` run passed the
 function checks on the routed netlist, LVS, the sampled DRC, power and the grid, and did not
 finish its timing audits.
 
@@ -47,17 +48,17 @@ finding or a failing test.
 | placed setup WNS, frozen RTL | within 47 ps of met at placement | -3.3 ps after repair (TNS -9.8 ps), -71.5 ps before | CI of 033e6f6 |
 | setup after the clock tree, `SS_aged`, func | met | +2.09 ps at placement parasitics; -28.3 ps at global-route parasitics (285 endpoints, a probe) | run 10, flow 0d4a0e6 |
 | hold after the clock tree | met | +14.89 ps at placement parasitics, +5.94 ps at global-route parasitics, 20,819 hold buffers | run 10, flow 0d4a0e6 |
-| routed setup and hold, extracted, both modes | met | setup -29.2 ps at `SS_aged` in func (148 endpoints, TNS -0.970 ns, open); hold -9.0 ps at FF (97 endpoints) and -2.8 ps at `SS_aged` (1), both modes (open); TT and shift-mode setup met | run 09, `signoff` (slack) |
-| routed setup and hold, run 10, both modes | met | setup -5.8 ps at `SS_aged` in func (1 endpoint, open), met elsewhere; hold met at every corner (+1.3 ps at FF) | run 10, `signoff` (slack) |
-| equivalence and gate-level tests of the routed netlist | pass | pass: equiv and rtl 6 of 6, gatesim 24 of 24 | run 09, `signoff` (equiv, rtl, gatesim) |
-| LVS | pass | pass (metal and vias traced to every pin, SRAMs as black boxes) | run 09, `signoff` (lvs) |
-| DRC | no class beyond a stock block's | pass on 166 of 828 windows drawn by `signoff` | run 09, `signoff` (drc) |
-| global route overflow | none | none; 26.2% of the resources used | run 10 |
-| detailed route violations | none | none after 8 iterations (1 h 27 min at 14 threads) | run 10 |
-| clock skew at `clk` registers, `SS_aged` | low | routed and extracted: latency 429.3 to 521.9 ps (mean 482.0), of which the earliest is the reset synchronizer clocked early on purpose | run 10, `implementation_report.py` |
-| clock slew at `SS_aged` | 60 ps | 66.4 ps routed and extracted, 423 flop clock pins behind clock-gate copies above 60 ps (open); 59.9 ps at placement parasitics (run 09: 102.1 ps routed) | run 10, `implementation_report.py` |
-| SLVT share | at most 25% | 0.76% | run 10, routed, `implementation_report.py` |
-| static IR drop | 3% per rail | VSS 2.43% (17.0 mV) at the workload's power, fed at the M9 pins; VDD not finished | run 09, `signoff` (ir) |
+| routed setup and hold, extracted, both modes | met | setup -29.2 ps at `SS_aged` in func (148 endpoints, TNS -0.970 ns, open); hold -9.0 ps at FF (97 endpoints) and -2.8 ps at `SS_aged` (1), both modes (open); TT and shift-mode setup met | run 09, flow 362ec43, `signoff` (slack) |
+| routed setup and hold, run 10, both modes | met | setup -5.8 ps at `SS_aged` in func (1 endpoint, open), met elsewhere; hold met at every corner (+1.3 ps at FF) | run 10, flow 0d4a0e6, `signoff` (slack) |
+| equivalence and gate-level tests of the routed netlist | pass | pass: equiv and rtl 6 of 6, gatesim 24 of 24 | run 09, flow 362ec43, `signoff` (equiv, rtl, gatesim) |
+| LVS | pass | pass (metal and vias traced to every pin, SRAMs as black boxes) | run 09, flow 362ec43, `signoff` (lvs) |
+| DRC | no class beyond a stock block's | pass on 166 of 828 windows drawn by `signoff` | run 09, flow 362ec43, `signoff` (drc) |
+| global route overflow | none | none; 26.2% of the resources used | run 10, flow 0d4a0e6 |
+| detailed route violations | none | none after 8 iterations (1 h 27 min at 14 threads) | run 10, flow 0d4a0e6 |
+| clock skew at `clk` registers, `SS_aged` | low | routed and extracted: latency 429.3 to 521.9 ps (mean 482.0), of which the earliest is the reset synchronizer clocked early on purpose | run 10, flow 0d4a0e6, `implementation_report.py` |
+| clock slew at `SS_aged` | 60 ps | 66.4 ps routed and extracted, 423 clock-network pins above 60 ps (open); 59.9 ps at placement parasitics (run 09: 102.1 ps routed) | run 10, flow 0d4a0e6, `implementation_report.py` |
+| SLVT share | at most 25% | 0.76% | run 10, flow 0d4a0e6, routed, `implementation_report.py` |
+| static IR drop | 3% per rail | VSS 2.43% (17.0 mV) at the workload's power, fed at the M9 pins; VDD not finished | run 09, flow 362ec43, `signoff` (ir) |
 | die | 1.6:1 at 46% starting utilization | 355.968 by 222.480 um, 46.00% (frozen RTL) | `flow/floorplan.py` on the synthesis of 1818264 |
 | mutants | 26 of 30, 14 of 20 in control | 49 caught, 5 proved equal, 1 survivor (mutant 95, see `runs/r10_rebuild.rst`) | CI of 3e07fcf on a clean clone |
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | CI of 3e07fcf |
