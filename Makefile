@@ -9,7 +9,7 @@ STAMPS := $(BUILD)/stamps
 OUT := $(BUILD)/$(DESIGN)
 RTL := rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all grade synth floorplan place cts grt route final views unit-cells check-floorplan picture early clean FORCE
+.PHONY: all grade synth floorplan place cts grt route eco final views unit-cells check-floorplan picture early clean FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes: each .sum file is rewritten only when
@@ -118,15 +118,35 @@ $(OUT)/routed.odb: $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $@
 
+# ECO on the routed database: extraction, clock-gate steps, slew, setup and hold repair,
+# global route of the touched nets, detailed route, fillers (flow/eco.tcl). It starts from the
+# routed database each time.
+eco: $(OUT)/eco.odb
+
+$(STAMPS)/eco.sum: $(OUT)/routed.odb FORCE
+	$(call content_stamp,$(OUT)/routed.odb flow/eco.tcl flow/config.mk flow/backend.mk)
+
+$(OUT)/eco.odb: $(STAMPS)/eco.sum
+	cp $(OUT)/routed.odb $(ORFS_RESULTS)/5_route.odb
+	rm -f $(ORFS_RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q "^eco: .* finished" $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/5_4_eco.log
+	cp $(ORFS_RESULTS)/5_4_eco.odb $@
+
 # metal fill, final report, netlist, SPEF and GDS
 FINAL_SCRIPTS := flow/pre_final_report.tcl
 
+# The final stage reads FINAL_INPUT as 5_route.odb. The ECO's detailed route has not yet run to
+# the end on this design, so the final stage still takes the routed database.
+FINAL_INPUT := $(OUT)/routed.odb
+
 final: $(OUT)/final.done
 
-$(STAMPS)/final.sum: $(OUT)/routed.odb FORCE
-	$(call content_stamp,$(OUT)/routed.odb $(FINAL_SCRIPTS) flow/config.mk flow/backend.mk)
+$(STAMPS)/final.sum: $(FINAL_INPUT) FORCE
+	$(call content_stamp,$(FINAL_INPUT) $(FINAL_SCRIPTS) flow/config.mk flow/backend.mk)
 
 $(OUT)/final.done: $(STAMPS)/final.sum
+	cp $(FINAL_INPUT) $(ORFS_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) finish
 	touch $@

@@ -1275,6 +1275,22 @@ placement estimates and the routed, extracted layout of run 09: slew to 20% unde
 limit (routed pins reached about 220 ps), setup to 10 ps (29 ps were lost on the reset path) and
 hold to 15 ps (14 ps were lost on SRAM write data at ``FF``).
 
+Repair after routing
+--------------------
+
+What the routed wire adds is repaired on the routed database, in a stage of its own between
+detailed routing and the final stage (``flow/eco.tcl``, ``make eco``). It starts from the routed
+database each time. The routed wires are extracted with OpenRCX and the platform's rules, and the
+one extraction serves both corners of the flow. A clock gate whose flop clock pins slew over
+55 ps is stepped up a drive at a time, ``ICGx4`` to ``ICGx5``, ``ICGx6p67DC`` and ``ICGx8DC``.
+Slew is then repaired to 20% under the limit with the test enables free, setup to 10 ps and hold
+to 5 ps of margin. Only new and changed cells are legalized, and the cells around them stay where
+they are. The nets whose pins changed or moved are routed again globally. The detailed router of
+the installed OpenROAD reroutes every net even where wires stand, so every signal wire is
+removed and the whole block is routed in detail again from the global routes, before antenna
+repair and fillers. The final stage takes the routed database until this stage has run to the
+end on the design.
+
 Libraries and grade
 -------------------
 

@@ -1,0 +1,231 @@
+# ECO on the routed database
+# Run by the Makefile's eco stage through OpenROAD-flow-scripts' run target, between detailed
+# routing (5_route.odb, with fillers) and the final stage, which then reads this stage's result
+# as 5_route.odb.
+#
+# A round: extract the routed wires, step up clock gates whose flop clock pins slew over the
+# limit, repair slew, setup and hold on the extracted parasitics, legalize only the new and
+# changed cells, route the touched nets globally, then route every net in detail again from
+# the global routes (see below), repair antennas, place fillers again. The routed and extracted timing
+# of run 10 left one setup endpoint 5.8 ps short at SS_aged, 259 data pins and 402 flop clock
+# pins over the slew limit; a global-route probe on run 10 closed its worst class with 89 cells
+# resized. The repair below works on OpenRCX parasitics of the platform's rules, one extraction
+# for both corners of the flow.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set_propagated_clock [all_clocks]
+
+proc eco_log {text} {
+  puts "eco: [clock format [clock seconds] -format %H:%M:%S] $text"
+}
+
+# The platform gives its via resistances only to the timer's estimates (setRC.tcl); OpenRCX
+# reads them from the technology, where they are zero. The same values go there, in ohms.
+set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+dict for {layer ohms} $cut_ohms {
+  [$tech findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+proc extract {tag} {
+  set spef [file join $::env(RESULTS_DIR) 5_4_eco_$tag.spef]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  file delete -force $spef
+  eco_log "extracted ($tag)"
+}
+
+proc report_state {label} {
+  eco_log "$label: setup WNS [format %.2f [sta::worst_slack -max]] ps,\
+    TNS [format %.1f [sta::total_negative_slack -max]] ps,\
+    hold WNS [format %.2f [sta::worst_slack -min]] ps, slew violations [sta::max_slew_violation_count]"
+}
+
+eco_log "start, [llength [$block getInsts]] instances"
+extract before
+report_state "before"
+
+# snapshot: master and location of every instance, pins of every net
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_signature $net]
+  }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# clock gates
+# Run 10's routed extraction read the flop clock pins behind ICGx4 gate copies of up to 16
+# flops at up to 66 ps against 60. A gate whose loads slew over 55 ps steps up a drive at a
+# time, ICGx4 to ICGx5 to ICGx6p67DC to ICGx8DC, in the same threshold flavour.
+set ::gate_steps {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+proc sta_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+  }
+  return $worst
+}
+set gates_stepped 0
+for {set round 1} {$round <= 3} {incr round} {
+  set stepped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICGx[0-9p]+(?:DC)?)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || [worst_load_slew $net] <= 55.0} {
+      continue
+    }
+    set index [lsearch -exact $::gate_steps $size]
+    if {$index < 0 || $index == [llength $::gate_steps] - 1} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster "[lindex $::gate_steps $index+1]_ASAP7_75t_$flavour"]
+    incr stepped
+  }
+  eco_log "clock gates: round $round stepped $stepped"
+  incr gates_stepped $stepped
+  if {!$stepped} {
+    break
+  }
+}
+report_state "after $gates_stepped clock-gate steps"
+
+# slew, capacitance and fanout with the test enables free, as in the clock-tree stage, then
+# setup and hold under the functional case analysis
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_state "after design repair"
+repair_timing -setup -setup_margin 10 -repair_tns 100
+report_state "after setup repair"
+repair_timing -hold -hold_margin 5 -setup_margin 0 -repair_tns 100
+report_state "after hold repair"
+
+# legalize new and changed cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name]} {
+    continue
+  }
+  lassign [dict get $before_insts $name] master location
+  if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# wires of every net whose pins changed or moved
+set changed_insts {}
+set new_insts 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name]} {
+    lappend changed_insts $inst
+    incr new_insts
+    continue
+  }
+  lassign [dict get $before_insts $name] master location
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+    lappend changed_insts $inst
+  }
+}
+set dirty [dict create]
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
+    dict set dirty $name $net
+  }
+}
+eco_log "[llength $changed_insts] new or changed instances ($new_insts new), [dict size $dirty] nets touched"
+
+# The detailed router of this OpenROAD reroutes every net even where wires stand. On run 10,
+# with only the touched nets' wires removed, its first iteration reported 2,488,287 violations
+# at 30% and 38 GB, against 10,823 at the same point of the stage's own route, and it was
+# stopped. Every signal wire is therefore removed, and the router starts from the global
+# routes as the route stage does.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+eco_log "$destroyed wires removed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+eco_log "global route done"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 30 -verbose 1]
+detailed_route {*}$route_args
+eco_log "detailed route done"
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+eco_log "written 5_4_eco.odb after $antenna_rounds antenna rounds"
+
+extract after
+report_state "after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+eco_log "finished"
