@@ -121,11 +121,22 @@ runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make
    * - 10
      - frozen RTL (1818264); the committed flow of 0d4a0e6 from synthesis (test-enable trees
        repaired, clock-slew pass, repair margins, second hold pass)
-     - routed, filled, GDS, views; ``signoff`` slack and electrical (OPEN), clocks unfinished
+     - routed, filled, GDS, views; whole ``signoff`` run: FAIL (``record``), OPEN slack,
+       electrical and goals, 25 groups passed
      - -5.8 (routed, extracted, ``signoff``; 1 endpoint)
      - -0.006
      - met at every corner in both modes, +1.3 ps at FF (``signoff`` reports)
      - none (26.2% used)
-     - none after 8 iterations; deck: not run
+     - none after 8 iterations; deck: pass on 166 of 828 windows (``signoff`` drc)
      - 203,415 cells, 44.31% of the core less SRAMs
      - ``r10_rebuild.rst``
+   * - 11
+     - frozen RTL; ECO stage of efd2363 (``make eco``) on run 10's routed database
+     - repairs done on the stage's own extraction; detailed route not finished (stopped)
+     - +10.1 (own OpenRCX extraction, after repair; -10.1 before)
+     - 0
+     - +5.0 ps at the flow's fast corner (own extraction; -2.9 ps before)
+     - not run (touched nets only, 4 s)
+     - not run to the end
+     - 1,120 new or changed instances, 709 of them new
+     - ``r11_eco.rst``

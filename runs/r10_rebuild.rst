@@ -228,8 +228,8 @@ behaviour during that reset is not stated.
 Sign-off
 --------
 
-The whole ``signoff`` run was not made on run 10: its timing audits at ``SS_aged`` took over an
-hour on run 09, and the run would not have ended before this record. ``signoff run
+The whole ``signoff`` run on run 10 came later and is described under "Whole sign-off run"
+below. First, ``signoff run
 signoff/faaborg_xbar.toml --only slack,electrical,clocks -j 4 --out build/signoff/timing10`` was
 started on the final database once the final stage ended. When this record was written it had no
 verdict, and its TT and FF sessions of mode ``func`` had written their reports first. Read from
@@ -282,6 +282,61 @@ not appear in ``signoff``'s extracted timing, so the global-route estimate was p
 gate copies (the clock-slew item) and 259 data pins up to 232 ps at
 ``g_port[2].u_port_rob/place58164/A``. No capacitance or fanout pin is over.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/faaborg_xbar.toml -j 10 --out build/signoff/whole10`` ran on run 10's
+final database (flow 0d4a0e6) from 21:57 on 2026-12-21 to 00:45 the next day, 2 h 48 min. A first
+attempt at ``-j 6`` was stopped after 48 minutes to free memory for a detailed route (run 11);
+the groups it had finished read as in the full run. The verdict is SIGNOFF FAIL: 25 groups
+passed, ``record`` failed, and ``slack``, ``electrical`` and ``goals`` are open. The output,
+shortened, is in ``runs/r10_signoff_whole.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result on run 10
+   * - lock, size, design, structure, bench, coverage, mutants
+     - pass; the mutants group notes mutant 95 as a survivor (see "Mutants and bench")
+   * - equiv, rtl, gatesim
+     - pass: 6, 6 and 24 items, routed netlist against the RTL, with ``scan_en`` at 0
+   * - grid, macros, crossings, placement, corners, parasitics
+     - pass
+   * - lvs
+     - pass: 0 opens of 207,048 nets, 0 shorts, 3,491 ports labelled, every n-well on a tap
+   * - drc
+     - pass on 166 of the 828 windows of 10 um; 258 rules; 52,924 markers in 15 rules that stock
+       blocks break too, not judged
+   * - power
+     - pass: 113.8 mW at TT on ``test=workload``, 100% of 665,911 pins annotated
+   * - ir
+     - pass: VDD 2.46% (17.3 mV), VSS 2.43% (17.0 mV), against 3%, fed over the M9 pins
+   * - routing
+     - pass: 0 opens of 207,046 signal nets, 0 shorts, 0 rule violations, nothing above M7
+   * - clocks
+     - pass, 16 items: clock slew at TT 46.3 ps worst, none of 38,234 pins over 60 ps; port
+       skew at ``SS_aged`` 24.6 ps against 46.9 ps for ``clk`` and 7.4 ps for ``reg_clk``
+   * - sdc, constrained, exceptions
+     - pass: 23, 19 and 3 items; 17 exceptions over 10,612 endpoints
+   * - slack
+     - open, 41 of 42: setup -5.816 ps at ``SS_aged`` in func on 1 of 81,624 endpoints; hold
+       +1.31 ps worst (FF)
+   * - electrical
+     - open, 7 of 13: slew 661 pins at ``SS_aged``, 37 at TT, 42 at FF, both modes;
+       capacitance passes
+   * - goals
+     - open, 3 of 5: 58.39 B per cycle against 64, 0.456 beats per cycle against 0.5 (DR4)
+   * - record
+     - fail: ``runs/signoff.csv`` had no row for the design (``--record`` had never been run)
+   * - frozen, antenna, rebuilt, levels, faults
+     - not applicable, with the tool's reasons
+
+The slack, electrical and goals items are the rows of ``signoff/pending`` that the earlier
+timing run gave, and the figures agree. The clock slew that ``implementation_report.py`` reads
+at ``SS_aged`` (66.4 ps) is the project's own check; ``signoff``'s clocks group reads clock slew
+at TT only, where it passes.
+
 What is open
 ------------
 
@@ -289,23 +344,21 @@ By class, all in ``signoff/pending``:
 
 * timing: setup -5.8 ps at ``SS_aged`` on one endpoint (the hash path from ``sh6_req_flit[30]``);
   slew on 259 data pins at ``SS_aged`` and about 40 at TT and FF (clock-gate enables, long ROB
-  nets, SRAM write data). No ECO stage exists yet.
-* clock: 423 clock-network pins over 60 ps, up to 66.4 ps (the 402 that ``signoff`` lists are
-  flops behind ``ICGx4`` gate copies); 343.5 um of trunk wire below M6 beyond stubs; the trunk
-  width of DR9 cannot be drawn (``trunk_width``).
-* process: CI time; instances (212,251 after the tree, 20,819 of them hold buffers).
+  nets, SRAM write data). The ECO stage of run 11 repaired both on its own extraction but did
+  not finish its detailed route.
+* clock: 423 clock-network pins over 60 ps at ``SS_aged``, up to 66.4 ps, by the project's own
+  report (the 402 that ``signoff`` lists are flops behind ``ICGx4`` gate copies); 343.5 um of
+  trunk wire below M6 beyond stubs; the trunk width of DR9 cannot be drawn (``trunk_width``).
+* process: CI time; instances (212,251 after the tree, 20,819 of them hold buffers); the
+  ``record`` check until a run with ``--record`` has written ``runs/signoff.csv``.
 * goals: the all-port throughput figures (DR4).
-* not run on this layout: equiv, rtl, gatesim, LVS, DRC, IR, the clock and constraint checks,
-  and the whole ``signoff`` run.
 
 Closed by this run, against run 09: the slew of the scan-enable and test-mode trees, the
 register-tree nets that slewed up to 121 ps, hold at every corner in both modes (+1.3 ps at FF),
 and all setup misses but one (from 148 endpoints to 1, -29.2 ps to -5.8 ps), all read from
 ``signoff``'s reports. The hold-only pass also covered the scan-input and SRAM write-data paths that the
-combined pass left at -60 ps.
+combined pass left at -60 ps. The whole ``signoff`` run passed every group but those above on
+this layout.
 
-What to do next, in order: a scripted ECO stage on the routed database (setup, hold and design
-repair on extracted parasitics, then incremental routing), as the global-route probe showed that
-a setup repair of 89 cells closes the enable class; let the clock-slew pass step gate copies up
-to ``ICGx5`` or ``ICGx8DC``; then the whole ``signoff`` run, started as soon as the final stage
-ends.
+What to do next is in the record of run 11 (``r11_eco.rst``), which starts from this routed
+database.

@@ -8,23 +8,26 @@ level, `faaborg_xbar`, in ASAP7 at 1066.7 MHz (937.5 ps) on aged slow-corner lib
 ![Routed layout of run 10: the committed flow of 0d4a0e6 from synthesis to GDS](runs/r10_final.png)
 
 **Status: not signed off.** The RTL is frozen (see below). Run 10 is the committed flow of
-0d4a0e6 from synthesis to GDS (record `runs/r10_rebuild.rst`). Its clock-tree stage now repairs
+0d4a0e6 from synthesis to GDS (record `runs/r10_rebuild.rst`). Its clock-tree stage repairs
 the scan-enable and test-mode trees, reads every clock net against 50 ps, and repairs to slew,
 setup and hold margins, with a hold-only pass at its end. Global route has no overflow, and the
-detailed route ends with no violation after eight iterations. Routed and extracted, the clock
-slew is 66.4 ps with 423 clock-network pins over 60 ps (run 09: 102.1 ps), the scan shift passes
-through all 16 chains, and the reserved M7 tracks are clear.
+detailed route ends with no violation after eight iterations.
 
-The whole `signoff` run has not been made on run 10. In a run of its timing groups, slack ended
-OPEN with 41 of 42 items passed and electrical OPEN with 7 of 13, and clocks had no result when
-this was written. Routed and extracted, setup misses by 5.8 ps on one endpoint at `SS_aged` (a
-shader-port input through the address hash, against 148 endpoints and 29.2 ps in run 09), and
-hold is met at every corner in both modes (+1.3 ps at FF, where run 09 missed by 9.0 ps). Slew is
-over the limit on 661 pins at `SS_aged` and about 40 at TT and FF, none of them on the
-test-enable trees. At `SS_aged`, 402 of the 661 are flop clock pins, every one of them driven by
-an `ICGx4` gate copy. On run 09 (record `runs/r09_rebuild.rst`) the whole `signoff` run passed the
-function checks on the routed netlist, LVS, the sampled DRC, power and the grid, and did not
-finish its timing audits.
+The whole `signoff` run on run 10 ends **SIGNOFF FAIL**: 25 groups pass, `record` fails because
+`runs/signoff.csv` has never been written, and `slack`, `electrical` and `goals` are open with
+their rows in `signoff/pending` (output in `runs/r10_signoff_whole.txt`). It passes the function
+checks on the routed netlist (equiv, rtl, gatesim), LVS, DRC on 166 of 828 windows, routing,
+power, IR (2.46% on VDD), the clocks group (clock slew 46.3 ps at TT, port skew 24.6 ps) and the
+constraint audits. Routed and extracted, setup misses by 5.8 ps on one endpoint at `SS_aged` (a
+shader-port input through the address hash), and hold is met at every corner in both modes
+(+1.3 ps at FF). Slew is over the limit on 661 pins at `SS_aged` and about 40 at TT and FF. At
+`SS_aged`, 402 of the 661 are flop clock pins, every one of them driven by an `ICGx4` gate copy,
+and the project's own report reads the clock slew there at 66.4 ps against 60.
+
+An ECO stage on the routed database (`make eco`, run 11, record `runs/r11_eco.rst`) repaired
+both classes on its own extraction (setup +10.1 ps, hold +5.0 ps, 16 slew violations left of
+661), but its detailed route has not run to the end, so the final stage still takes the routed
+database and no figure above comes from it.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in this README and in the
 specification (section "RTL freeze"). The outline follows from its synthesized area with every
@@ -49,16 +52,20 @@ finding or a failing test.
 | setup after the clock tree, `SS_aged`, func | met | +2.09 ps at placement parasitics; -28.3 ps at global-route parasitics (285 endpoints, a probe) | run 10, flow 0d4a0e6 |
 | hold after the clock tree | met | +14.89 ps at placement parasitics, +5.94 ps at global-route parasitics, 20,819 hold buffers | run 10, flow 0d4a0e6 |
 | routed setup and hold, extracted, both modes | met | setup -29.2 ps at `SS_aged` in func (148 endpoints, TNS -0.970 ns, open); hold -9.0 ps at FF (97 endpoints) and -2.8 ps at `SS_aged` (1), both modes (open); TT and shift-mode setup met | run 09, flow 362ec43, `signoff` (slack) |
-| routed setup and hold, run 10, both modes | met | setup -5.8 ps at `SS_aged` in func (1 endpoint, open), met elsewhere; hold met at every corner (+1.3 ps at FF) | run 10, flow 0d4a0e6, `signoff` (slack) |
-| equivalence and gate-level tests of the routed netlist | pass | pass: equiv and rtl 6 of 6, gatesim 24 of 24 | run 09, flow 362ec43, `signoff` (equiv, rtl, gatesim) |
-| LVS | pass | pass (metal and vias traced to every pin, SRAMs as black boxes) | run 09, flow 362ec43, `signoff` (lvs) |
-| DRC | no class beyond a stock block's | pass on 166 of 828 windows drawn by `signoff` | run 09, flow 362ec43, `signoff` (drc) |
+| routed setup and hold, run 10, both modes | met | setup -5.8 ps at `SS_aged` in func (1 endpoint, open), met elsewhere; hold met at every corner (+1.3 ps at FF) | run 10, flow 0d4a0e6, whole `signoff` run (slack) |
+| setup, hold and slew after the ECO's repair | met | setup +10.1 ps, hold +5.0 ps, 16 slew violations (from -10.1 ps, -2.9 ps and 661), on the stage's own extraction before its detailed route; not routed to the end | run 11, ECO stage of efd2363 |
+| equivalence and gate-level tests of the routed netlist | pass | pass: equiv and rtl 6 of 6, gatesim 24 of 24 | run 10, flow 0d4a0e6, whole `signoff` run |
+| LVS | pass | pass: 0 opens of 207,048 nets, 0 shorts (metal and vias traced to every pin, SRAMs as black boxes) | run 10, flow 0d4a0e6, whole `signoff` run |
+| DRC | no class beyond a stock block's | pass on 166 of 828 windows drawn by `signoff` (52,924 markers in 15 stock rules, not judged) | run 10, flow 0d4a0e6, whole `signoff` run |
+| routed nets | no open, short or rule violation | 0 opens of 207,046 signal nets, 0 shorts, 0 violations, nothing above M7 | run 10, flow 0d4a0e6, whole `signoff` run (routing) |
 | global route overflow | none | none; 26.2% of the resources used | run 10, flow 0d4a0e6 |
 | detailed route violations | none | none after 8 iterations (1 h 27 min at 14 threads) | run 10, flow 0d4a0e6 |
-| clock skew at `clk` registers, `SS_aged` | low | routed and extracted: latency 429.3 to 521.9 ps (mean 482.0), of which the earliest is the reset synchronizer clocked early on purpose | run 10, flow 0d4a0e6, `implementation_report.py` |
+| clock skew at `clk` registers, `SS_aged` | low | routed and extracted: latency 429.3 to 521.9 ps (mean 482.0), of which the earliest is the reset synchronizer clocked early on purpose; port registers within 24.6 ps of the mean (limit 46.9 ps) | run 10, flow 0d4a0e6, `implementation_report.py`; whole `signoff` run (clocks) |
 | clock slew at `SS_aged` | 60 ps | 66.4 ps routed and extracted, 423 clock-network pins above 60 ps (open); 59.9 ps at placement parasitics (run 09: 102.1 ps routed) | run 10, flow 0d4a0e6, `implementation_report.py` |
+| clock slew at TT | 60 ps | 46.3 ps, none of 38,234 clock pins over | run 10, flow 0d4a0e6, whole `signoff` run (clocks) |
 | SLVT share | at most 25% | 0.76% | run 10, flow 0d4a0e6, routed, `implementation_report.py` |
-| static IR drop | 3% per rail | VSS 2.43% (17.0 mV) at the workload's power, fed at the M9 pins; VDD not finished | run 09, flow 362ec43, `signoff` (ir) |
+| static IR drop | 3% per rail | VDD 2.46% (17.3 mV), VSS 2.43% (17.0 mV) at the workload's power, fed at the M9 pins | run 10, flow 0d4a0e6, whole `signoff` run (ir) |
+| power | reported | 113.8 mW at TT on `test=workload` | run 10, flow 0d4a0e6, whole `signoff` run (power) |
 | die | 1.6:1 at 46% starting utilization | 355.968 by 222.480 um, 46.00% (frozen RTL) | `flow/floorplan.py` on the synthesis of 1818264 |
 | mutants | 26 of 30, 14 of 20 in control | 49 caught, 5 proved equal, 1 survivor (mutant 95, see `runs/r10_rebuild.rst`) | CI of 3e07fcf on a clean clone |
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | CI of 3e07fcf |
@@ -67,15 +74,17 @@ finding or a failing test.
 Closed so far: the function checks of `signoff` (lock, design, bench, coverage, mutants), the
 reference model's self-test, the floorplan check and its refusal of a moved pin, `signoff run
 --early` on the placed and clock-tree databases, global routing without overflow and detailed
-routing without violations. On run 09's routed layout (flow of 362ec43): `signoff`'s design,
-size, bench, structure, coverage, mutants, equiv, rtl, gatesim, crossings, placement, lvs, drc
-(166 of 828 windows), power, grid, parasitics, macros and corners checks. On run 10's routed
-layout (flow of 0d4a0e6): the scan shift simulation through all 16 chains, the reserved-track
-check on routed wires and on the abstract, the SLVT share and each own check's refusal of its
-bad input; the four-state reset simulation on the RTL. Open items stand in `signoff/pending`,
-with their figures and causes, and the run records `runs/r09_rebuild.rst` and
-`runs/r10_rebuild.rst` list every check of runs 09 and 10. CI takes about 42 minutes against its
-20-minute aim (42 min 12 s for 3e07fcf on a clean clone), most of it in placement.
+routing without violations. On run 10's routed layout (flow of 0d4a0e6), in the whole `signoff`
+run: size, design, structure, bench, coverage, mutants, equiv, rtl, gatesim, grid, macros,
+crossings, placement, lvs, power, drc (166 of 828 windows), parasitics, corners, exceptions,
+constrained, clocks, sdc, ir and routing. With the project's own scripts on the same layout: the
+scan shift simulation through all 16 chains, the reserved-track check on routed wires and on the
+abstract, the SLVT share and each own check's refusal of its bad input; the four-state reset
+simulation on the RTL. Open items stand in `signoff/pending`, with their figures and causes,
+and the run records `runs/r10_rebuild.rst` and `runs/r11_eco.rst` list every check of runs 10
+and 11. The `record` check fails until a run with `--record` has written `runs/signoff.csv`. CI
+takes about 42 to 52 minutes against its 20-minute aim (51 min 41 s for efd2363 on a clean clone,
+beside a whole `signoff` run), most of it in placement.
 
 ## Tools
 
@@ -124,4 +133,5 @@ is also shown refusing a bad input:
 | `runs/` | run table, run records and layout pictures |
 
 `make place` builds from the RTL to the placed database under `build/`. Stages rerun when the
-content of their inputs changes.
+content of their inputs changes. `make eco` runs the ECO stage on the routed database
+(`flow/eco.tcl`); the final stage does not take its result yet (see `runs/r11_eco.rst`).
