@@ -7,7 +7,9 @@ Hold, routing overflow and DRC are written as "not run" until a run reaches that
 the synthesized cell area plus the eight SRAMs (12,139 um2) for run 01, and the die for placed
 runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make picture``
 (``scripts/layout_picture.tcl``) and reduced to 16 colours with ImageMagick's
-``convert -colors 16`` before they are committed.
+``convert -colors 16`` before they are committed. ``signoff.csv`` holds the figures that
+``signoff run --record`` wrote for run 10, which its ``record`` check compares later runs with
+(how it was written is in ``r10_rebuild.rst``, "Whole sign-off run").
 
 .. list-table::
    :header-rows: 1

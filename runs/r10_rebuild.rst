@@ -328,7 +328,8 @@ shortened, is in ``runs/r10_signoff_whole.txt``.
    * - goals
      - open, 3 of 5: 58.39 B per cycle against 64, 0.456 beats per cycle against 0.5 (DR4)
    * - record
-     - fail: ``runs/signoff.csv`` had no row for the design (``--record`` had never been run)
+     - fail: ``runs/signoff.csv`` had no row for the design (``--record`` had never been run);
+       see below
    * - frozen, antenna, rebuilt, levels, faults
      - not applicable, with the tool's reasons
 
@@ -336,6 +337,13 @@ The slack, electrical and goals items are the rows of ``signoff/pending`` that t
 timing run gave, and the figures agree. The clock slew that ``implementation_report.py`` reads
 at ``SS_aged`` (66.4 ps) is the project's own check; ``signoff``'s clocks group reads clock slew
 at TT only, where it passes.
+
+``runs/signoff.csv`` was then written by ``signoff`` itself, on the same final database, in three
+runs with ``--record``: ``--only bench,size,power,slack -j 12`` (14 figures, 33 min),
+``--only placement`` (die, core and cell area) and ``--only routing -j 10`` (wire length, 28 min).
+Each run added its figures to the file. The figures of the exceptions group (timed and excepted
+endpoints, exceptions, largest max delay) are not in it, since that group's audits take about two
+hours. The figures equal the whole run's. The ``record`` check has not yet run against the file.
 
 What is open
 ------------
@@ -350,7 +358,7 @@ By class, all in ``signoff/pending``:
   report (the 402 that ``signoff`` lists are flops behind ``ICGx4`` gate copies); 343.5 um of
   trunk wire below M6 beyond stubs; the trunk width of DR9 cannot be drawn (``trunk_width``).
 * process: CI time; instances (212,251 after the tree, 20,819 of them hold buffers); the
-  ``record`` check until a run with ``--record`` has written ``runs/signoff.csv``.
+  ``record`` check, which failed before ``runs/signoff.csv`` existed and has not run since.
 * goals: the all-port throughput figures (DR4).
 
 Closed by this run, against run 09: the slew of the scan-enable and test-mode trees, the

@@ -1,0 +1,19 @@
+name,figure,value
+faaborg_xbar,bench_all_port_min_beats_per_cycle,0.456
+faaborg_xbar,bench_all_port_read_bytes_per_cycle,58.394
+faaborg_xbar,bench_cycles,18893
+faaborg_xbar,bench_lone_port_beats_per_cycle,1
+faaborg_xbar,bench_lone_port_write_flits_per_cycle,0.75
+faaborg_xbar,bench_read_latency_cycles,11
+faaborg_xbar,bench_request_latency_cycles,6
+faaborg_xbar,bench_window_end_ns,8514.69
+faaborg_xbar,bench_window_start_ns,1010.7
+faaborg_xbar,cell_area_um2,28769.4
+faaborg_xbar,core_area_um2,77951
+faaborg_xbar,die_area_um2,79195.8
+faaborg_xbar,hold_slack_ns,0.00131
+faaborg_xbar,period_ns,0.9375
+faaborg_xbar,power_mw,113.776
+faaborg_xbar,setup_slack_ns,-0.005816
+faaborg_xbar,synth_cells,149320
+faaborg_xbar,wire_length_um,1.51134e+06

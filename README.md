@@ -15,7 +15,10 @@ detailed route ends with no violation after eight iterations.
 
 The whole `signoff` run on run 10 ends **SIGNOFF FAIL**: 25 groups pass, `record` fails because
 `runs/signoff.csv` has never been written, and `slack`, `electrical` and `goals` are open with
-their rows in `signoff/pending` (output in `runs/r10_signoff_whole.txt`). It passes the function
+their rows in `signoff/pending` (output in `runs/r10_signoff_whole.txt`). `runs/signoff.csv` has
+since been written by `signoff run --record` on the same layout, in runs of the bench, size,
+power, slack, placement and routing groups (18 figures); the figures of the constraint audits
+are not in it yet. It passes the function
 checks on the routed netlist (equiv, rtl, gatesim), LVS, DRC on 166 of 828 windows, routing,
 power, IR (2.46% on VDD), the clocks group (clock slew 46.3 ps at TT, port skew 24.6 ps) and the
 constraint audits. Routed and extracted, setup misses by 5.8 ps on one endpoint at `SS_aged` (a
@@ -82,9 +85,10 @@ scan shift simulation through all 16 chains, the reserved-track check on routed 
 abstract, the SLVT share and each own check's refusal of its bad input; the four-state reset
 simulation on the RTL. Open items stand in `signoff/pending`, with their figures and causes,
 and the run records `runs/r10_rebuild.rst` and `runs/r11_eco.rst` list every check of runs 10
-and 11. The `record` check fails until a run with `--record` has written `runs/signoff.csv`. CI
-takes about 42 to 52 minutes against its 20-minute aim (51 min 41 s for efd2363 on a clean clone,
-beside a whole `signoff` run), most of it in placement.
+and 11. The `record` check failed in the whole run, which came before `runs/signoff.csv` was written; it
+has not been run against that file. CI takes about 42 to 52 minutes against its 20-minute aim
+(51 min 41 s for efd2363 and 45 min 32 s for 149ed1b on clean clones, beside `signoff` runs), most
+of it in placement.
 
 ## Tools
 
