@@ -54,7 +54,7 @@ Three attempts, all stopped:
    at 40%.
 3. 14 threads, with every signal wire removed (207,030 wires), so that the router starts from
    the global routes as the route stage does: stopped at 00:46 during pin access, to free the
-   machine for ``signoff --record`` before the session's end.
+   machine for the ``signoff --record`` runs.
 
 A probe on the platform's own ``gcd`` example (scratch folder, not committed), routed by the
 flow and then given the same sequence with 10 buffers resized, read 39 violations after the
