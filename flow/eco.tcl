@@ -47,26 +47,10 @@ eco_log "start, [llength [$block getInsts]] instances"
 extract before
 report_state "before"
 
-# snapshot: master and location of every instance, pins of every net
+# snapshot: master and location of every instance
 set before_insts [dict create]
 foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before_nets [$net getName] [net_signature $net]
-  }
 }
 
 remove_fillers
@@ -147,40 +131,20 @@ foreach inst $locked {
 }
 check_placement
 
-# wires of every net whose pins changed or moved
-set changed_insts {}
+# new, resized and moved instances, for the log; the incremental global route follows them
+# itself, and the detailed route below takes every net
+set changed 0
 set new_insts 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_insts $name]} {
-    lappend changed_insts $inst
+    incr changed
     incr new_insts
-    continue
-  }
-  lassign [dict get $before_insts $name] master location
-  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
-    lappend changed_insts $inst
+  } elseif {[dict get $before_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
   }
 }
-set dirty [dict create]
-foreach inst $changed_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set dirty [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
-    dict set dirty $name $net
-  }
-}
-eco_log "[llength $changed_insts] new or changed instances ($new_insts new), [dict size $dirty] nets touched"
+eco_log "$changed new or changed instances ($new_insts new)"
 
 # The detailed router of this OpenROAD reroutes every net even where wires stand. On run 10,
 # with only the touched nets' wires removed, its first iteration reported 2,488,287 violations
