@@ -106,10 +106,73 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_state "after design repair"
+
+# long routed wires that design repair leaves over the slew limit
+# repair_design judges the nets that it changes without parasitics (EST-0027: wire load
+# models), so a routed wire much longer than its estimate can stay over the limit: on run 10,
+# 16 pins were left, each at the end of a routed wire of 39 to 54 um from a weak driver
+# (INVx1, AO21x2 at its largest size, a BUFx4 feeding seven gate copies' enables). A BUFx12f
+# goes in at each such driver and takes the loads, whose net keeps its extracted wire.
+proc slew_violators {} {
+  sta::with_output_to_variable text {report_check_types -max_slew -violators -digits 1}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin limit slew]} {
+      lappend pins [list $pin $limit $slew]
+    }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "eco: read [llength $pins] slew violators from the report, against [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+# The nets are gathered first, since a buffer moves its driver's pin onto a new net.
+set weak_nets [dict create]
+foreach entry [slew_violators] {
+  lassign $entry pin limit slew
+  set slash [string last / $pin]
+  regsub -all {([][])} [string range $pin 0 $slash-1] {\\\1} inst_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name"
+  }
+  set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+  if {$limit < 100.0 || [$net getSigType] eq "CLOCK"} {
+    eco_log "left: clock-network pin $pin at $slew ps (limit $limit ps)"
+    continue
+  }
+  if {![dict exists $weak_nets [$net getName]]} {
+    dict set weak_nets [$net getName] [list $net $pin $slew]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set buffered 0
+dict for {name entry} $weak_nets {
+  lassign $entry net pin slew
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    eco_log "left: $pin at $slew ps, net $name has no cell driver"
+    continue
+  }
+  lassign [$driver getLocation] x y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_slew_buf -net_name eco_slew_net
+  incr buffered
+  eco_log "buffered $name ($pin at $slew ps, driver [[$driver getMaster] getName])"
+}
+report_state "after $buffered buffers at weak drivers"
 repair_timing -setup -setup_margin 10 -repair_tns 100
 report_state "after setup repair"
 repair_timing -hold -hold_margin 5 -setup_margin 0 -repair_tns 100
 report_state "after hold repair"
+# the pins still over their slew limit, by name, for the run record
+report_check_types -max_slew -violators -digits 1
 
 # legalize new and changed cells only
 set locked {}
