@@ -120,7 +120,7 @@ $(OUT)/routed.odb: $(STAMPS)/route.sum
 
 # ECO on the routed database: extraction, clock-gate steps, slew, setup and hold repair,
 # global route of the touched nets, detailed route, fillers (flow/eco.tcl). It starts from the
-# routed database each time.
+# routed database each time, and the final stage takes its result.
 eco: $(OUT)/eco.odb
 
 $(STAMPS)/eco.sum: $(OUT)/routed.odb FORCE
@@ -136,9 +136,9 @@ $(OUT)/eco.odb: $(STAMPS)/eco.sum
 # metal fill, final report, netlist, SPEF and GDS
 FINAL_SCRIPTS := flow/pre_final_report.tcl
 
-# The final stage reads FINAL_INPUT as 5_route.odb. The ECO's detailed route has not yet run to
-# the end on this design, so the final stage still takes the routed database.
-FINAL_INPUT := $(OUT)/routed.odb
+# The final stage reads FINAL_INPUT as 5_route.odb: the ECO stage's result, or the routed
+# database when it is given on the command line (FINAL_INPUT=build/faaborg_xbar/routed.odb).
+FINAL_INPUT := $(OUT)/eco.odb
 
 final: $(OUT)/final.done
 

@@ -16,6 +16,11 @@ load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set_propagated_clock [all_clocks]
+# The cells that every stage of the flow bars (the platform's list and the project's, as the
+# Makefile passes them). On run 10 without this line, design repair took HB1xp67 delay cells
+# as repeaters, judged by wire load models, and after routing they slewed to 425 ps and left
+# setup at -254 ps.
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_log {text} {
   puts "eco: [clock format [clock seconds] -format %H:%M:%S] $text"
