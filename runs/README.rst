@@ -142,3 +142,14 @@ runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make
      - not run to the end
      - 1,120 new or changed instances, 709 of them new
      - ``r11_eco.rst``
+   * - 12
+     - frozen RTL; ECO stage of d224d87 on run 10's routed database, then the final stage
+     - ECO repaired, every signal wire rerouted, filled, GDS; ``signoff`` slack, electrical and
+       part of the layout groups (whole run not made)
+     - -37.1 (routed, extracted, ``signoff``; 155 endpoints, reset to clock-gate enables)
+     - -2.593
+     - met at every corner in both modes, +1.5 ps at FF (``signoff``)
+     - not read (ECO global route of every net)
+     - 0 router violations after 7 iterations; ``signoff`` drc not ended
+     - 1,170 new or changed instances, 787 of them new; slew pins 661 to 3
+     - ``r12_eco_final.rst``

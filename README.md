@@ -27,10 +27,18 @@ shader-port input through the address hash), and hold is met at every corner in 
 `SS_aged`, 402 of the 661 are flop clock pins, every one of them driven by an `ICGx4` gate copy,
 and the project's own report reads the clock slew there at 66.4 ps against 60.
 
-An ECO stage on the routed database (`make eco`, run 11, record `runs/r11_eco.rst`) repaired
-both classes on its own extraction (setup +10.1 ps, hold +5.0 ps, 16 slew violations left of
-661), but its detailed route has not run to the end, so the final stage still takes the routed
-database and no figure above comes from it.
+An ECO stage on the routed database (`make eco`, `flow/eco.tcl`) now feeds the final stage.
+Run 12 (record `runs/r12_eco_final.rst`) ran it on run 10's routed database at flow d224d87:
+clock-gate steps, design repair with the project's barred cells, buffers at weak drivers, setup
+and hold repair, then every signal wire rerouted (0 router violations after 7 iterations). On
+`signoff`'s extraction of the final database, slew pins at `SS_aged` fell from 661 to 3 and
+hold stayed met at every corner (+1.5 ps at FF), but setup in func at `SS_aged` fell to
+-37.1 ps on 155 endpoints (TNS -2.593 ns): the repair judged its new repeaters on the fabric
+reset distribution by wire load models, and the routed wire makes the paths into slice 1's
+clock-gate enables late. Only the slack, electrical and part of the layout groups ran on run 12;
+the whole `signoff` run, the `record` check and the project's layout checks have not. Run 12's
+results were lost with its machine before they were committed, so its picture is not in
+`runs/`; the picture above is run 10's.
 
 **RTL freeze.** The RTL is frozen at the commit that declares it in this README and in the
 specification (section "RTL freeze"). The outline follows from its synthesized area with every
@@ -57,6 +65,7 @@ finding or a failing test.
 | routed setup and hold, extracted, both modes | met | setup -29.2 ps at `SS_aged` in func (148 endpoints, TNS -0.970 ns, open); hold -9.0 ps at FF (97 endpoints) and -2.8 ps at `SS_aged` (1), both modes (open); TT and shift-mode setup met | run 09, flow 362ec43, `signoff` (slack) |
 | routed setup and hold, run 10, both modes | met | setup -5.8 ps at `SS_aged` in func (1 endpoint, open), met elsewhere; hold met at every corner (+1.3 ps at FF) | run 10, flow 0d4a0e6, whole `signoff` run (slack) |
 | setup, hold and slew after the ECO's repair | met | setup +10.1 ps, hold +5.0 ps, 16 slew violations (from -10.1 ps, -2.9 ps and 661), on the stage's own extraction before its detailed route; not routed to the end | run 11, ECO stage of efd2363 |
+| routed setup, hold and slew after the ECO, final database | met | setup -37.1 ps at `SS_aged` in func (155 endpoints, TNS -2.593 ns, open), met at TT and FF and in shift; hold met at every corner in both modes (+1.5 ps at FF); 3 slew pins at `SS_aged` (125.9 ps against 120, open), none at TT or FF | run 12, ECO stage of d224d87 then the final stage, `signoff` (slack, electrical) |
 | equivalence and gate-level tests of the routed netlist | pass | pass: equiv and rtl 6 of 6, gatesim 24 of 24 | run 10, flow 0d4a0e6, whole `signoff` run |
 | LVS | pass | pass: 0 opens of 207,048 nets, 0 shorts (metal and vias traced to every pin, SRAMs as black boxes) | run 10, flow 0d4a0e6, whole `signoff` run |
 | DRC | no class beyond a stock block's | pass on 166 of 828 windows drawn by `signoff` (52,924 markers in 15 stock rules, not judged) | run 10, flow 0d4a0e6, whole `signoff` run |
@@ -84,8 +93,10 @@ constrained, clocks, sdc, ir and routing. With the project's own scripts on the 
 scan shift simulation through all 16 chains, the reserved-track check on routed wires and on the
 abstract, the SLVT share and each own check's refusal of its bad input; the four-state reset
 simulation on the RTL. Open items stand in `signoff/pending`, with their figures and causes,
-and the run records `runs/r10_rebuild.rst` and `runs/r11_eco.rst` list every check of runs 10
-and 11. The `record` check failed in the whole run, which came before `runs/signoff.csv` was written; it
+and the run records `runs/r10_rebuild.rst`, `runs/r11_eco.rst` and `runs/r12_eco_final.rst` list
+every check of runs 10 to 12. On run 12's final database (the ECO's result) only the slack and
+electrical groups (both open) and size, structure, placement, crossings, equiv, rtl, gatesim and
+grid (passed) have run. The `record` check failed in the whole run, which came before `runs/signoff.csv` was written; it
 has not been run against that file. CI takes about 42 to 52 minutes against its 20-minute aim
 (51 min 41 s for efd2363 and 45 min 32 s for 149ed1b on clean clones, beside `signoff` runs), most
 of it in placement.
@@ -138,4 +149,6 @@ is also shown refusing a bad input:
 
 `make place` builds from the RTL to the placed database under `build/`. Stages rerun when the
 content of their inputs changes. `make eco` runs the ECO stage on the routed database
-(`flow/eco.tcl`); the final stage does not take its result yet (see `runs/r11_eco.rst`).
+(`flow/eco.tcl`), and `make final` takes its result (`FINAL_INPUT` in the Makefile; give
+`FINAL_INPUT=build/faaborg_xbar/routed.odb` on the command line to finish the routed database
+without it; see `runs/r12_eco_final.rst`).
