@@ -106,12 +106,12 @@ did not.
   corner in both modes: +12.6 ps at ``SS_aged``, +11.7 ps at TT, +1.5 ps at FF.
 * ``electrical`` OPEN, 11 of 13 items: 3 slew pins at ``SS_aged`` in both modes (the three
   above, 125.0 to 125.9 ps against 120), none at TT or FF; no capacitance or fanout miss.
-* ``clocks``: the run had not ended when the session stopped; no result.
+* ``clocks``: the run had not ended when the machine was stopped; no result.
 
 ``signoff run ... --only size,structure,equiv,rtl,gatesim,grid,macros,crossings,placement,lvs,power,drc,parasitics,corners,ir,routing -j 7``:
 size, structure, placement, crossings, equiv (6 of 6), rtl (6 of 6), gatesim (24 of 24) and
 grid (7 of 7) passed; lvs, power, drc, parasitics, corners, ir, routing and macros had not
-ended when the session stopped, and have no result.
+ended when the machine was stopped, and have no result.
 
 The project's own layout checks (views, clock wires, reserved tracks, implementation report,
 scan shift and their refusal runs) were queued behind these runs and have no result on run 12.
