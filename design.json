@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/rob_sram.sv",
     "rtl/port_ingress.sv",
     "rtl/port_rob.sv",

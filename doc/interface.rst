@@ -339,10 +339,12 @@ Where requests meet
 Reset
 -----
 
-While ``rst_n`` is low, and for the first two rising edges of ``clk`` after it rises,
+While ``rst_n`` is low, and for the first three rising edges of ``clk`` after it rises,
 ``sh{p}_req_ready``, ``sh{p}_rd_valid``, ``sl{s}_req_valid`` and ``sl{s}_rsp_ready`` are low,
 so no shader or slice transfer happens, and the register port does not acknowledge a new
-access. The ready outputs rise no later than four cycles after ``rst_n`` rises. A request
+access. The ready outputs rise no later than five cycles after ``rst_n`` rises. A reset of
+any length is taken, because the synchronized reset stays low for two edges after ``rst_n``
+rises. A request
 presented in the first cycle after ``rst_n`` rises is held by the shader and accepted when
 ready rises.
 

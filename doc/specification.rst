@@ -583,7 +583,11 @@ Wrappers
    * - ``reset_sync``
      - Two flops with asynchronous reset, released on the second clock edge, bypassed in
        ``test_mode``
-     - One per clock domain
+     - One per clock domain, and one for each shader and slice pin group
+   * - ``reset_stage``
+     - One plain flop that delays the synchronized fabric reset by a cycle, bypassed in
+       ``test_mode``
+     - One per unit instance and per pin group (41)
 
 Sizes and margins
 -----------------
@@ -968,14 +972,14 @@ Counting the registers in the RTL gives more flops than that estimate:
      - 3,860
      - 4
      - 15,440
-   * - ``reg_block`` and reset synchronizers
+   * - ``reg_block``, reset synchronizers and reset stages
      -
      -
-     - 246
+     - 287
    * - Total
      -
      -
-     - 38,650
+     - 38,691
 
 At 0.36 um2 these flops alone take 14,090 um2, so the outline is well above the first
 estimate. The synthesized netlist of run 04 (commit 6b75e3c) has 149,718 cells, of which
@@ -1050,6 +1054,24 @@ in their own domain. The two flops of each ``reset_sync`` are the only flops in 
 an asynchronous reset.
 Every other flop resets synchronously, because no ASAP7 scan flop has an asynchronous reset.
 Control state is reset and wide data registers are not.
+
+The synchronized fabric reset does not go to the units directly. Each unit instance
+(``reg_block``, every ``port_ingress``, ``port_rob`` and ``ring_stop``, every ``local_xbar`` and
+``slice_if``) and each shader and slice pin group takes it through a ``reset_stage`` of its own,
+one plain flop that is placed among the flops it resets. The synchronizer's output therefore
+crosses the die only to 41 flops, in a cycle of its own, and each unit's reset tree stays
+inside the unit. In run 12 the single synchronizer output drove the slice request queues'
+clock-gate enables across the die in the same cycle and read -37.1 ps at ``SS_aged``.
+Every stage has the same depth, so all units leave reset on the same edge and the phase of the
+ROB's read edge is unchanged. The stage adds one cycle at both ends. The units take the reset
+on the second edge after ``rst_n`` falls, and leave it one edge after the synchronizer
+releases, on the third edge after ``rst_n`` rises. ``test_mode`` bypasses each stage as it
+does the synchronizers.
+
+A pin group's gate is the AND of its own ``reset_sync`` (asserted with ``rst_n``) and its own
+``reset_stage`` (released with the units). Its outputs therefore drop at once and rise no
+earlier than the units leave reset, even when the two synchronizers resolve the release on
+different edges.
 
 While the fabric is in reset no shader or slice port accepts a transfer, and the register port
 does not acknowledge. The handshake outputs of the shader and slice ports are gated by the

@@ -23,6 +23,8 @@ MIN_ROW_UM = 14.0
 SOUTH_SHARE = 32.0 / 88.0
 SHADER_PORTS = 8
 SLICES = 4
+# outline fixed at RTL freeze (commit 1818264): later RTL changes keep it
+FROZEN_DIE_UM = (355.968, 222.480)
 
 
 def snap_down(value, grid):
@@ -83,6 +85,8 @@ def main():
     height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
     height = snap(height, 2 * row_height)
     width = snap(ASPECT * height, site_width)
+    print(f"floorplan: derived die {width:.3f} x {height:.3f} um, frozen die {FROZEN_DIE_UM[0]:.3f} x {FROZEN_DIE_UM[1]:.3f} um")
+    width, height = FROZEN_DIE_UM
     core_width = width - 2 * margin
     core_height = height - 2 * margin
     utilization = (cell_area + sram_area) / (core_width * core_height)

@@ -137,17 +137,31 @@ module faaborg_xbar
 
   // The handshake outputs drop with the asynchronous reset itself, because the
   // flops behind them only take their reset at the next edge. Every shader port
-  // and slice has its own synchronizer beside its pins, off the fabric's reset tree.
+  // and slice has its own synchronizer beside its pins for that. The pins are
+  // released together with the units, through a local stage of the fabric reset.
   logic [7:0] shader_pins_rst_n;
   logic [3:0] slice_pins_rst_n;
+  logic [7:0] shader_pins_async_n;
+  logic [3:0] slice_pins_async_n;
+  logic [7:0] shader_pins_local_n;
+  logic [3:0] slice_pins_local_n;
 
   for (genvar port = 0; port < 8; port++) begin : g_shader_pins
     reset_sync u_reset_sync (
       .clk(clk),
       .rst_in_n(rst_n),
       .test_mode(test_mode),
-      .rst_out_n(shader_pins_rst_n[port])
+      .rst_out_n(shader_pins_async_n[port])
     );
+
+    reset_stage u_reset_stage (
+      .clk(clk),
+      .rst_in_n(fabric_rst_n),
+      .test_mode(test_mode),
+      .rst_out_n(shader_pins_local_n[port])
+    );
+
+    assign shader_pins_rst_n[port] = shader_pins_async_n[port] && shader_pins_local_n[port];
   end
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice_pins
@@ -155,9 +169,34 @@ module faaborg_xbar
       .clk(clk),
       .rst_in_n(rst_n),
       .test_mode(test_mode),
-      .rst_out_n(slice_pins_rst_n[slice])
+      .rst_out_n(slice_pins_async_n[slice])
     );
+
+    reset_stage u_reset_stage (
+      .clk(clk),
+      .rst_in_n(fabric_rst_n),
+      .test_mode(test_mode),
+      .rst_out_n(slice_pins_local_n[slice])
+    );
+
+    assign slice_pins_rst_n[slice] = slice_pins_async_n[slice] && slice_pins_local_n[slice];
   end
+
+  // Each unit takes the fabric reset through a stage of its own, placed among its
+  // flops, so the synchronizer's output only crosses the die to one flop a unit.
+  // Every stage has the same depth, so all units leave reset on the same edge.
+  logic register_fabric_rst_n;
+  logic [7:0] ingress_rst_n;
+  logic [7:0] rob_rst_n;
+  logic [5:0] stop_rst_n;
+  logic [5:0] attach_rst_n;
+
+  reset_stage u_reset_stage_register (
+    .clk(clk),
+    .rst_in_n(fabric_rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(register_fabric_rst_n)
+  );
 
   // pin bundles
   logic [7:0] sh_req_valid;
@@ -255,7 +294,7 @@ module faaborg_xbar
 
   reg_block u_reg_block (
     .clk(clk),
-    .rst_n(fabric_rst_n),
+    .rst_n(register_fabric_rst_n),
     .reg_clk(reg_clk),
     .reg_rst_n(register_rst_n),
     .test_mode(test_mode),
@@ -284,11 +323,25 @@ module faaborg_xbar
   logic [7:0][1:0][SECTOR_BITS-1:0] sector_data;
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_port
+    reset_stage u_reset_stage_ingress (
+      .clk(clk),
+      .rst_in_n(fabric_rst_n),
+      .test_mode(test_mode),
+      .rst_out_n(ingress_rst_n[port])
+    );
+
+    reset_stage u_reset_stage_rob (
+      .clk(clk),
+      .rst_in_n(fabric_rst_n),
+      .test_mode(test_mode),
+      .rst_out_n(rob_rst_n[port])
+    );
+
     port_ingress #(
       .PORT(port)
     ) u_port_ingress (
       .clk(clk),
-      .rst_n(fabric_rst_n),
+      .rst_n(ingress_rst_n[port]),
       .test_mode(test_mode),
       .sh_req_valid(sh_req_valid[port]),
       .sh_req_ready(sh_req_ready[port]),
@@ -309,7 +362,7 @@ module faaborg_xbar
       .PORT(port)
     ) u_port_rob (
       .clk(clk),
-      .rst_n(fabric_rst_n),
+      .rst_n(rob_rst_n[port]),
       .test_mode(test_mode),
       .sector_valid(sector_valid[port]),
       .sector_index(sector_index[port]),
@@ -346,12 +399,26 @@ module faaborg_xbar
     localparam bit IS_PORT = stop == STOP_P0 || stop == STOP_P1;
     localparam int SLICE = stop == STOP_S0 ? 0 : stop == STOP_S1 ? 1 : stop == STOP_S2 ? 2 : 3;
 
+    reset_stage u_reset_stage_stop (
+      .clk(clk),
+      .rst_in_n(fabric_rst_n),
+      .test_mode(test_mode),
+      .rst_out_n(stop_rst_n[stop])
+    );
+
+    reset_stage u_reset_stage_attach (
+      .clk(clk),
+      .rst_in_n(fabric_rst_n),
+      .test_mode(test_mode),
+      .rst_out_n(attach_rst_n[stop])
+    );
+
     ring_stop #(
       .STOP(3'(stop)),
       .PASS_COPIES(PASS_COPIES)
     ) u_ring_stop (
       .clk(clk),
-      .rst_n(fabric_rst_n),
+      .rst_n(stop_rst_n[stop]),
       .test_mode(test_mode),
       .reserve_weight(IS_PORT ? 4'd0 : reserve_weight[SLICE]),
       .in_slot({link_slot[ACW_FROM][1], link_slot[CW_FROM][0]}),
@@ -382,7 +449,7 @@ module faaborg_xbar
         .GROUP(GROUP)
       ) u_local_xbar (
         .clk(clk),
-        .rst_n(fabric_rst_n),
+        .rst_n(attach_rst_n[stop]),
         .test_mode(test_mode),
         .head_valid(head_valid[GROUP_PORTS*GROUP +: GROUP_PORTS]),
         .head_write(head_write[GROUP_PORTS*GROUP +: GROUP_PORTS]),
@@ -405,7 +472,7 @@ module faaborg_xbar
         .SLICE(SLICE)
       ) u_slice_if (
         .clk(clk),
-        .rst_n(fabric_rst_n),
+        .rst_n(attach_rst_n[stop]),
         .test_mode(test_mode),
         .sl_req_valid(sl_req_valid[SLICE]),
         .sl_req_ready(sl_req_ready[SLICE]),

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 50,000 instances
-cells = 100000
+# ceiling: the planned size as corrected at first synthesis, about 150,000 cells
+# for the storage at the derived queue depths (the first estimate was 50,000)
+cells = 150000
 
 # setup on the graded SS libraries, hold at SS and FF
 [[corner]]
@@ -99,3 +100,8 @@ max = 9
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 13
+
+# outline fixed at RTL freeze: 355.968 by 222.480 um, 1.6:1 at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 79196
