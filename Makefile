@@ -96,7 +96,7 @@ $(OUT)/cts.odb: $(STAMPS)/cts.sum
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 
 # global route, with repair on its parasitics
-GRT_SCRIPTS := flow/fastroute.tcl
+GRT_SCRIPTS := flow/fastroute.tcl flow/pre_global_route.tcl
 
 grt: $(OUT)/grt.odb
 
@@ -234,9 +234,14 @@ LAYOUT_THREADS ?= 4
 LAYOUT_CASES := $(BUILD)/cases/layout
 LAYOUT_PYTHON := openroad -python -no_splash -threads $(LAYOUT_THREADS)
 
-.PHONY: clock-wires reserved-tracks implementation-report layout-checks-refuse
+.PHONY: clock-wires clock-guides reserved-tracks implementation-report layout-checks-refuse
 clock-wires:
 	$(LAYOUT_PYTHON) scripts/clock_wires.py $(ROUTED_ODB)
+
+# the trunk's layers in the global route, read before detailed routing
+GRT_ODB ?= $(OUT)/grt.odb
+clock-guides:
+	$(LAYOUT_PYTHON) scripts/clock_wires.py --guides $(GRT_ODB)
 
 reserved-tracks:
 	$(LAYOUT_PYTHON) scripts/reserved_tracks.py $(ROUTED_ODB) $(if $(ABSTRACT_LEF),--lef $(ABSTRACT_LEF))

@@ -990,6 +990,67 @@ taps and SRAMs take about 36,000 um2, which at 46% needs a core of 77,900 um2, s
 with 164,982 instances including 8,820 taps. The band heights in `Floorplan`_ follow from this
 outline.
 
+Planned size
+~~~~~~~~~~~~
+
+The first plan of about 50,000 instances assumed 26,000 flops. At the queue depths derived
+above the units need about 38,400 flops, and synthesis gives close to four cells a flop, so the
+planned size is corrected to about 150,000 synthesized cells. The size check of the sign-off
+allows half as much again, which leaves room for the clock tree, the hold buffers and the
+repair of the layout. Synthesis of 6ffa902 (run 14, ``make unit-cells``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Cells
+     - Flops
+     - Area (um2)
+   * - ``port_ingress``
+     - 8
+     - 14,571
+     - 3,800
+     - 2,076.6
+   * - ``port_rob``
+     - 8
+     - 65,826
+     - 14,216
+     - 20,944.3
+   * - ``local_xbar``
+     - 2
+     - 11,924
+     - 2,778
+     - 1,576.0
+   * - ``ring_stop``
+     - 6
+     - 10,728
+     - 2,020
+     - 1,235.9
+   * - ``slice_if``
+     - 4
+     - 46,849
+     - 15,320
+     - 7,106.7
+   * - ``reg_block``
+     - 1
+     - 1,237
+     - 212
+     - 153.8
+   * - Reset synchronizers and stages, top-level gates
+     - 55
+     - 248
+     - 69
+     - 37.9
+   * - Total
+     -
+     - 151,383
+     - 38,415
+     - 33,131.2
+
+The ROB staging and the slice interfaces' side queues hold three quarters of the flops. The
+area column counts the SRAMs with their ROBs.
+
 RTL freeze
 ~~~~~~~~~~
 
@@ -1268,10 +1329,12 @@ Clock tree
 ----------
 
 The clock enters on the west edge on M6. Above the leaf buffers the clock nets route on M6 and
-M7 only, and the ring links take the remaining upper tracks. On M6 the trunk uses a rule of
-double spacing. The plan's double width cannot be drawn on M6: the kit's deck forbids a width
-that is an even multiple of the minimum (M6.W.3), and the technology LEF's width table allows
-32, 160 and 288 nm, so the trunk keeps the 32 nm default width (listed as open against the plan).
+M7 only, and the ring links take the remaining upper tracks. On M6 the trunk is drawn at
+the default width of 32 nm with double spacing (the ``clock_trunk`` rule). The plan asks for
+double width as well, but the kit's deck forbids an M6 width that is an even multiple of the
+minimum (M6.W.3), and the technology LEF's width table allows only 32, 160 and 288 nm. A 64 nm
+trunk left rule violations in run 08, and a 160 nm one would take five tracks a wire, so double
+spacing at the default width is the clock rule of this block.
 On M7 it keeps the default rule, because with every third track reserved each free track lies
 one pitch from a reserved one and has no room for a wider wire.
 

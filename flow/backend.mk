@@ -21,6 +21,8 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
-# Setup and hold are repaired after the tree. Repair at global route is skipped to save about
-# half an hour at this size, and what is left goes to an ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, setup and hold are repaired again on global-route parasitics, about half an hour at this
+# size. Placement estimates had left 259 data pins over the slew limit and setup 5.8 ps short
+# once routed in run 10, and the ECO on the routed database is kept for the last few misses.
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

@@ -209,26 +209,48 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 report_slow_clock_nets [slow_clock_nets 50.0] "after $clock_upsized upsized drivers and $clock_repeaters repeaters"
 
+# gate copies sized for their load
+# Routed, the ICGx4 copies of up to 16 flops slewed up to 66.4 ps at SS_aged in run 10, where
+# these placement estimates read 59.9 ps, so a copy over 45 ps here steps up a size now rather
+# than in the ECO. About 7 ps separate the two in run 10.
+set ::gate_steps {ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set gate_upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set stepped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set step [lsearch -exact $::gate_steps $master]
+    if {$step < 0 || $step == [llength $::gate_steps] - 1} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || [worst_load_slew $net] <= 45.0} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $::gate_steps [expr {$step + 1}]]]
+    incr stepped
+  }
+  incr gate_upsized $stepped
+  if {!$stepped} {
+    break
+  }
+  estimate_parasitics -placement
+}
+set worst_gate 0.0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      set worst_gate [expr {max($worst_gate, [worst_load_slew $net])}]
+    }
+  }
+}
+puts [format "post_cts: %d clock gate steps, worst gated clock slew %.1f ps" $gate_upsized $worst_gate]
+
 # scan chains in leaf order
 source [file join $flow_dir scan.tcl]
 restitch_by_leaf
 remove_unloaded_buffers
-
-# early clock for the fabric reset
-# The fabric reset reaches the clock-gate enables through about 400 ps of buffers, and a gate
-# copy samples its enable about 100 ps before the registers are clocked. The output stage of
-# the fabric synchronizer therefore gets a clock buffer of its own, fed from the trunk one level
-# above its leaf buffer and balancing chain, about 80 ps early. The early launch costs hold
-# margin on its paths into the reset logic, which the hold repair below covers.
-set reset_pin [[$block findInst {u_reset_sync_fabric/stages\[1\]$_DFF_PN0_}] findITerm CLK]
-set reset_net [$reset_pin getNet]
-while {[regexp {^(clkbuf_leaf_|clock_balance_)} [[clock_driver $reset_net] getName]]} {
-  set reset_net [[[clock_driver $reset_net] findITerm A] getNet]
-}
-set reset_net [[[clock_driver $reset_net] findITerm A] getNet]
-$reset_pin disconnect
-pin_buffer $reset_pin $reset_net [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] reset_clock_buffer
-puts "post_cts: fabric reset synchronizer clocked by reset_clock_buffer from [$reset_net getName]"
 
 # trunk rule
 # Nets above the leaf buffers take double spacing on M6 and the default rule on M7, where every
@@ -247,6 +269,54 @@ foreach net [$block getNets] {
   incr trunk_nets
 }
 puts "post_cts: clock_trunk rule on $trunk_nets nets"
+
+# clock nets kept from repair
+# Run 10's longest trunk wire below M6 sat behind a repair repeater (wire65467) inside a trunk
+# net, whose new net was a signal net to the global router and got a 33.6 um M4 guide. Every
+# net from the clock ports through buffers, inverters and clock gates is typed CLOCK, so the
+# router's M6 to M7 range binds above the leaves, and marked dont-touch, so that no later
+# repair in this stage, at global route or in the ECO buffers it.
+proc clock_network_nets {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set pending {}
+  foreach port {clk reg_clk} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      set through [expr {[regexp {^(BUF|INV|HB)} $name] || ([string match ICG* $name] && [$iterm getMTerm] eq [$master findMTerm CLK])}]
+      if {$through} {
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+set retyped 0
+set clock_nets [clock_network_nets]
+foreach net $clock_nets {
+  if {[$net getSigType] ne "CLOCK"} {
+    $net setSigType CLOCK
+    incr retyped
+  }
+  $net setDoNotTouch 1
+}
+puts "post_cts: [llength $clock_nets] clock nets kept from repair, $retyped of them retyped CLOCK"
 
 # port budgets from the built tree
 set ::clock_tree_built 1
@@ -285,6 +355,39 @@ estimate_parasitics -placement
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
+
+# hold buffers by what they protect
+# Each chain of hold buffers is counted once, by the pin at its end: a scan input, an SRAM
+# input or a functional data pin.
+proc hold_class {inst} {
+  set classes {}
+  set net [[$inst getFirstOutput] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match hold* [$load getName]]} {
+      lappend classes chained
+    } elseif {[[$load getMaster] isBlock]} {
+      lappend classes sram
+    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend classes scan
+    } else {
+      lappend classes data
+    }
+  }
+  return [lindex [lsort -unique $classes] 0]
+}
+set hold_counts [dict create chained 0 sram 0 scan 0 data 0]
+set hold_total 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    dict incr hold_counts [hold_class $inst]
+    incr hold_total
+  }
+}
+puts "post_cts: $hold_total hold buffers, ending at scan inputs [dict get $hold_counts scan], SRAM inputs [dict get $hold_counts sram], data pins [dict get $hold_counts data], inside chains [dict get $hold_counts chained]"
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

@@ -173,10 +173,55 @@ def off_trunk_layers(net, tech, dbu):
     return stubs, other, largest
 
 
+# guide length off the trunk layers away from the net's pins, and the longest such guide, in dbu
+def off_trunk_guides(net, tech):
+    low = level(tech, TRUNK_LAYERS[0])
+    high = level(tech, TRUNK_LAYERS[-1])
+    pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+    stubs = 0
+    other = 0
+    largest = 0
+    for guide in net.getGuides():
+        routing = guide.getLayer().getRoutingLevel()
+        if low <= routing <= high:
+            continue
+        box = guide.getBox()
+        length = max(box.dx(), box.dy())
+        if routing < low and any(box.intersects(pin) for pin in pins):
+            stubs += length
+        else:
+            other += length
+            largest = max(largest, length)
+    return stubs, other, largest
+
+
+# the global route's guides of the trunk nets, before detailed routing
+def check_guides(block, tech, dbu, nets, worst):
+    trunk = [net for net, port, leaf in nets.values() if not leaf]
+    unguided = [net.getName() for net in trunk if not net.getGuides()]
+    report(bool(trunk) and not unguided, "guided trunk nets",
+           f"{len(trunk) - len(unguided)} of {len(trunk)} have guides"
+           + (f", not {', '.join(unguided[:3])}" if unguided else ""))
+    stub_total = 0
+    faults = []
+    for net in trunk:
+        stubs, other, largest = off_trunk_guides(net, tech)
+        stub_total += stubs
+        if other:
+            faults.append((other, largest, net.getName()))
+    faults.sort(reverse=True)
+    report(not faults, f"trunk guides on {' and '.join(TRUNK_LAYERS)}",
+           f"{stub_total / dbu:.1f} um of lower-layer guides in gcells at the nets' pins, "
+           f"{sum(fault[0] for fault in faults) / dbu:.1f} um elsewhere on {len(faults)} nets")
+    for other, largest, name in faults[:worst]:
+        print(f"     {name}: {other / dbu:.2f} um of guides off {' and '.join(TRUNK_LAYERS)}, longest {largest / dbu:.2f} um")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("odb", help="routed database")
+    parser.add_argument("odb", help="routed database, or a globally routed one with --guides")
     parser.add_argument("--worst", type=int, default=5, help="trunk nets listed on a miss")
+    parser.add_argument("--guides", action="store_true", help="read the global route's guides instead of wires")
     arguments = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -185,6 +230,11 @@ def main():
     block = db.getChip().getBlock()
     dbu = tech.getDbUnitsPerMicron()
     nets = clock_nets(block)
+
+    if arguments.guides:
+        check_guides(block, tech, dbu, nets, arguments.worst)
+        finish()
+        return
 
     # length by layer
     layers = [layer.getName() for layer in tech.getLayers() if layer.getRoutingLevel() > 0]
@@ -243,6 +293,10 @@ def main():
     summary = ", ".join(f"{group} {name} {count}" for (group, name), count in sorted(rules.items()))
     report(not missing, "trunk rule", f"{summary}" + (f"; without {TRUNK_RULE}: {', '.join(missing[:arguments.worst])}" if missing else ""))
 
+    finish()
+
+
+def finish():
     if not all(results):
         print(f"clock_wires: {results.count(False)} of {len(results)} items failed")
         sys.stdout.flush()
