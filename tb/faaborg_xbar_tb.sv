@@ -302,9 +302,14 @@ module faaborg_xbar_tb;
   longint wait_max = 0;
 
   // resets
+  localparam int QUIET_EDGES = 3;
+  localparam int READY_EDGES = 5;
   int powerup_edges = 0;
   int release_edges = 0;
   longint release_cycle = 0;
+  bit reset_fell = 1'b0;
+  bit [PORTS-1:0] req_ready_risen = '0;
+  bit [SLICES-1:0] rsp_ready_risen = '0;
   bit reg_monitor = 1'b0;
   bit reg_ack_last = 1'b0;
   int reg_reset_edges = 0;
@@ -886,20 +891,55 @@ module faaborg_xbar_tb;
     hash_settle = -1;
   endfunction
 
+  function automatic void check_handshakes_low(input string when);
+    if (sh_req_ready !== '0) fail($sformatf("sh_req_ready %b high %s", sh_req_ready, when));
+    if (sh_rd_valid !== '0) fail($sformatf("sh_rd_valid %b high %s", sh_rd_valid, when));
+    if (sl_req_valid !== '0) fail($sformatf("sl_req_valid %b high %s", sl_req_valid, when));
+    if (sl_rsp_ready !== '0) fail($sformatf("sl_rsp_ready %b high %s", sl_rsp_ready, when));
+  endfunction
+
   // In test mode rst_n reaches the logic without its synchronizer, so only the reset itself is quiet.
   function automatic void check_quiet();
     if (powerup_edges < 4) return;
-    if (rst_n === 1'b1 && (release_edges >= 2 || test_mode === 1'b1)) return;
-    if (sh_req_ready !== '0) fail($sformatf("sh_req_ready %b high in reset or in the two edges after it", sh_req_ready));
-    if (sh_rd_valid !== '0) fail($sformatf("sh_rd_valid %b high in reset or in the two edges after it", sh_rd_valid));
-    if (sl_req_valid !== '0) fail($sformatf("sl_req_valid %b high in reset or in the two edges after it", sl_req_valid));
-    if (sl_rsp_ready !== '0) fail($sformatf("sl_rsp_ready %b high in reset or in the two edges after it", sl_rsp_ready));
+    if (rst_n === 1'b1 && (release_edges >= QUIET_EDGES || test_mode === 1'b1)) return;
+    if (rst_n !== 1'b1) check_handshakes_low("at an edge in reset");
+    else check_handshakes_low($sformatf("at edge %0d after the reset", release_edges + 1));
   endfunction
+
+  // A ready falls again only after a transfer, which needs it high, so each must be seen
+  // high at one of the first five edges after the release.
+  function automatic void check_ready_rise();
+    if (powerup_edges < 4 || rst_n !== 1'b1 || test_mode === 1'b1 || release_edges >= READY_EDGES) return;
+    if (release_edges == 0) begin
+      req_ready_risen = '0;
+      rsp_ready_risen = '0;
+    end
+    for (int p = 0; p < PORTS; p++) if (sh_req_ready[p] === 1'b1) req_ready_risen[p] = 1'b1;
+    for (int s = 0; s < SLICES; s++) if (sl_rsp_ready[s] === 1'b1) rsp_ready_risen[s] = 1'b1;
+    if (release_edges == READY_EDGES - 1) begin
+      if (req_ready_risen !== '1) fail($sformatf("sh_req_ready %b not yet high at edge %0d after the reset", ~req_ready_risen, READY_EDGES));
+      if (rsp_ready_risen !== '1) fail($sformatf("sl_rsp_ready %b not yet high at edge %0d after the reset", ~rsp_ready_risen, READY_EDGES));
+    end
+  endfunction
+
+  // The fall of rst_n is kept for the next edge, because a pulse between two edges is
+  // seen by no edge here and that edge is then the first after a reset.
+  always @(negedge rst_n) begin
+    reset_fell = 1'b1;
+    #0.05;
+    if (powerup_edges >= 4 && rst_n === 1'b0) check_handshakes_low("50 ps after rst_n fell");
+  end
 
   always @(posedge clk) begin
     cycle++;
     if (rst_n !== 1'b1 && powerup_edges < 4) powerup_edges++;
+    if (rst_n === 1'b1 && reset_fell) begin
+      release_edges = 0;
+      reset_models();
+    end
+    reset_fell = 1'b0;
     check_quiet();
+    check_ready_rise();
     if (rst_n === 1'b1) begin
       if (release_edges < 1000) release_edges++;
     end else begin
@@ -1815,17 +1855,30 @@ module faaborg_xbar_tb;
     expect_idle_status("registers");
   endtask
 
+  // A request presented together with the release, held by the shader until ready rises.
+  function automatic void present_now(input int port, input int id);
+    sh_req_flit[port] = requests[id].header;
+    sh_req_valid[port] = 1'b1;
+  endfunction
+
   task automatic test_reset();
-    int delays [5];
+    int delays [6];
+    int lengths [6];
     int ids [PORTS];
     int waited;
     bit span_done;
+    bit first_write;
+    bit [31:0] first_value;
+    bit [31:0] reserve;
     bit [31:0] credit [PORTS];
     default_models();
     make_pools(32, 8);
     reset_in_flight();
-    delays = '{0, 2, 4, 7, 11};
-    for (int round = 0; round < 5; round++) begin
+
+    // reset lengths in clk cycles, 0 for a pulse that no rising edge sees
+    delays = '{0, 2, 4, 7, 11, 1};
+    lengths = '{16, 1, 0, 16, 1, 0};
+    for (int round = 0; round < 6; round++) begin
       // configuration the reset must clear
       reg_write_word(REG_HASH, 32'd3);
       reg_write_word(REG_RESERVE, 32'h0000_1357);
@@ -1858,7 +1911,12 @@ module faaborg_xbar_tb;
       end while (last_beat0[0] != cycle && waited < 1000);
       if (last_beat0[0] != cycle) fail("reset: slice 0 sent no sector before the reset");
       repeat (delays[round]) @(negedge clk);
-      #0.21;
+      if (lengths[round] == 0) begin
+        @(posedge clk);
+        #0.1;
+      end else begin
+        #0.21;
+      end
       rst_n = 1'b0;
       abandon_traffic();
       golden = memory;
@@ -1876,18 +1934,43 @@ module faaborg_xbar_tb;
           end
         join_none
       end
-      repeat (16) @(negedge clk);
+      if (lengths[round] == 0) #0.3;
+      else repeat (lengths[round]) @(negedge clk);
 
-      // release, with new reads in the first cycle after it
+      // release, with new reads and a register access in the first cycle after it
       ack_forbidden = 1'b0;
       rst_n = 1'b1;
       release_cycle = cycle;
-      for (int p = 4; p < PORTS; p++) ids[p] = new_request(p, 1'b0, 1'b0, slice_address(p, rand_range(0, 31), 0), 0, 0, '0, '0);
+      for (int p = 4; p < PORTS; p++) begin
+        ids[p] = new_request(p, 1'b0, 1'b0, slice_address(p, rand_range(0, 31), 0), 0, 0, '0, '0);
+        present_now(p, ids[p]);
+      end
+      reserve = round == 0 ? 32'h0000_2468 : RESERVE_RESET;
+      if (round != 0) begin
+        span_done = 1'b0;
+        first_write = round % 2 == 1;
+        first_value = 32'h0000_0246 + 32'h0000_1000 * 32'(round);
+        if (first_write) reserve = first_value;
+        fork
+          begin
+            bit [31:0] data;
+            @(posedge reg_clk);
+            #0.1;
+            if (first_write) begin
+              reg_op(REG_OP_NOW, 1'b1, REG_RESERVE, first_value, data);
+            end else begin
+              reg_op(REG_OP_NOW, 1'b0, REG_HASH, 32'd0, data);
+              if (data !== 32'd0) fail($sformatf("reset: HASH reads %h in the first access after a fabric reset", data));
+            end
+            span_done = 1'b1;
+          end
+        join_none
+      end
       wait_cycles(10);
       for (int p = 0; p < PORTS; p++) if (accept_cycle.exists(ids[p])) $display("reset round %0d: sh%0d took its first request at edge %0d after the release", round, p, accept_cycle[ids[p]] - release_cycle);
       for (int p = 0; p < PORTS; p++) begin
         if (!accept_cycle.exists(ids[p])) fail($sformatf("reset: sh%0d took no request within 10 cycles of the release", p));
-        else if (accept_cycle[ids[p]] - release_cycle > 5)
+        else if (accept_cycle[ids[p]] - release_cycle > READY_EDGES)
           fail($sformatf("reset: sh%0d took its first request %0d edges after the release", p, accept_cycle[ids[p]] - release_cycle));
       end
       drain("first reads after the reset");
@@ -1897,8 +1980,8 @@ module faaborg_xbar_tb;
         waited++;
       end
       credit = '{default: CREDIT_RESET};
-      expect_config(32'd0, round == 0 ? 32'h0000_2468 : RESERVE_RESET, credit, "after a fabric reset");
-      if (round == 0) reg_write_word(REG_RESERVE, RESERVE_RESET);
+      expect_config(32'd0, reserve, credit, $sformatf("after a fabric reset of %0d cycles", lengths[round]));
+      if (reserve != RESERVE_RESET) reg_write_word(REG_RESERVE, RESERVE_RESET);
 
       // traffic after the reset
       for (int p = 0; p < PORTS; p++) stream[p] = STREAM_MIX;
@@ -2021,7 +2104,9 @@ module faaborg_xbar_tb;
   task automatic test_reg_reset();
     bit [31:0] data;
     longint delivered;
+    longint presented;
     int waited;
+    int id;
     default_models();
     make_pools(32, 8);
     reg_write_word(REG_HASH, 32'd2);
@@ -2087,6 +2172,21 @@ module faaborg_xbar_tb;
     wait_cycles(200);
     stop_streams();
     drain("register port reset");
+
+    // reset with the fabric idle, then a shader read and a register read at once
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (3) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    @(negedge clk);
+    id = new_request(1, 1'b0, 1'b0, stream_address(1, 40'h7000), 0, 0, '0, '0);
+    present_now(1, id);
+    presented = cycle;
+    reg_op(REG_OP_NOW, 1'b0, REG_HASH, 32'd0, data);
+    if (data !== 32'd2) fail($sformatf("HASH reads %h in the first access after a register port reset, expected 2", data));
+    if (!accept_cycle.exists(id) || accept_cycle[id] != presented + 1)
+      fail("register port reset: sh1 did not take a read presented in the first cycle after reg_rst_n rose at the next edge");
+    drain("read after a register port reset");
 
     // test mode, where reg_rst_n acts without its synchronizer
     @(negedge clk);
