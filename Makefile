@@ -9,7 +9,7 @@ STAMPS := $(BUILD)/stamps
 OUT := $(BUILD)/$(DESIGN)
 RTL := rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all grade synth floorplan place cts grt route eco final views unit-cells check-floorplan picture early clean FORCE
+.PHONY: all grade synth floorplan place cts grt route eco final unit-cells check-floorplan picture early clean FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes: each .sum file is rewritten only when
@@ -151,28 +151,79 @@ $(OUT)/final.done: $(STAMPS)/final.sum
 	$(ORFS) finish
 	touch $@
 
-# hand-off views: GDS, abstract, Liberty per corner, netlist, SPEF, SDC
+# hand-off views of the final database: GDS, abstract, Liberty and SPEF for each corner, netlist,
+# SDC, clock wires by layer and the hashes of the graded libraries
 VIEWS := $(BUILD)/views
-FAST_LIBS := $(sort $(foreach vt,LVT SLVT RVT,\
-  $(filter-out %_FAKE.lib,$(wildcard $(KIT_LIBS)/asap7sc7p5t_*_$(vt)_FF_nldm_*.lib*))))
+VIEW_CASES := $(BUILD)/cases/views
+FINAL_ODB := $(ORFS_RESULTS)/6_final.odb
+VIEW_CORNERS := SS_aged TT FF
+VIEW_THREADS ?= 2
+VIEW_PYTHON = openroad -python -no_splash -threads $(VIEW_THREADS)
+SRAM_VIEW := $(KIT_LIBS)/fakeram7_64x256.lib
+kit_corner = $(foreach vt,LVT SLVT RVT,$(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+VIEW_LIBS_SS_aged = $(sort $(wildcard $(BUILD)/grade/*.lib)) $(SRAM_VIEW)
+VIEW_LIBS_TT = $(call kit_corner,TT) $(SRAM_VIEW)
+VIEW_LIBS_FF = $(call kit_corner,FF) $(SRAM_VIEW)
 
+.PHONY: views views-check views-tracks views-refuses release-views
 views: $(VIEWS)/views.done
 
-$(VIEWS)/views.done: $(OUT)/final.done flow/views.tcl constraints/func.sdc constraints/shift.sdc
+# one openroad session for each corner
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(OUT)/final.done $(STAMPS)/grade.done flow/views.tcl constraints/func.sdc
 	@mkdir -p $(VIEWS)
+	CORNER=$* ODB=$(FINAL_ODB) OUT_DIR=$(VIEWS) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  LIBS="$(VIEW_LIBS_$*)" openroad -no_splash -threads $(VIEW_THREADS) -exit flow/views.tcl
+
+$(VIEWS)/$(DESIGN).lef: $(OUT)/final.done flow/abstract.py
+	@mkdir -p $(VIEWS)
+	$(VIEW_PYTHON) flow/abstract.py $(FINAL_ODB) --out $@
+
+# clock_wires.py exits with 1 while one of its items fails, which is an open item and still a report
+$(VIEWS)/views.done: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+  constraints/shift.sdc scripts/clock_wires.py
 	cp $(ORFS_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(ORFS_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(ORFS_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
 	cp constraints/func.sdc $(VIEWS)/$(DESIGN)_func.sdc
 	cp constraints/shift.sdc $(VIEWS)/$(DESIGN)_shift.sdc
-	VIEW=abstract ODB=$(ORFS_RESULTS)/6_final.odb OUT_DIR=$(VIEWS) openroad -no_splash -exit flow/views.tcl
-	VIEW=SS_aged ODB=$(ORFS_RESULTS)/6_final.odb SPEF=$(VIEWS)/$(DESIGN).spef OUT_DIR=$(VIEWS) \
-	  LIBS="$(wildcard $(BUILD)/grade/*.lib) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" \
-	  openroad -no_splash -exit flow/views.tcl
-	VIEW=FF ODB=$(ORFS_RESULTS)/6_final.odb SPEF=$(VIEWS)/$(DESIGN).spef OUT_DIR=$(VIEWS) \
-	  LIBS="$(FAST_LIBS) $(KIT_LIBS)/fakeram7_64x256.lib" \
-	  openroad -no_splash -exit flow/views.tcl
+	cd $(BUILD)/grade && sha256sum *.lib > $(CURDIR)/$(VIEWS)/SS_aged_libraries.sha256
+	$(VIEW_PYTHON) scripts/clock_wires.py $(FINAL_ODB) > $(VIEWS)/$(DESIGN)_clock_wires.txt; test $$? -le 1
+	grep -q "^clock_wires: " $(VIEWS)/$(DESIGN)_clock_wires.txt
 	touch $@
+
+# the views against the final database
+views-check: views-tracks $(addprefix views-model-,$(VIEW_CORNERS))
+
+views-tracks: $(VIEWS)/views.done
+	$(VIEW_PYTHON) scripts/reserved_tracks.py $(FINAL_ODB) --lef $(VIEWS)/$(DESIGN).lef \
+	  $(if $(wildcard views/$(DESIGN).lef),--lef views/$(DESIGN).lef)
+
+views-model-%: $(VIEWS)/views.done
+	python3 scripts/check_timing_model.py --odb $(FINAL_ODB) --spef $(VIEWS)/$(DESIGN)_$*.spef \
+	  --netlist $(VIEWS)/$(DESIGN).v --model $(VIEWS)/$(DESIGN)_$*.lib --out $(BUILD)/views_check/$* $(VIEW_LIBS_$*)
+
+# An M7 jog across two reserved tracks must reach the abstract and be refused there, and a model
+# with 20 ps taken off two arcs must be refused by the comparison.
+views-refuses: $(VIEWS)/views.done
+	@mkdir -p $(VIEW_CASES)
+	$(VIEW_PYTHON) tests/cases/reserved_track_jog.py --routed $(FINAL_ODB) --out $(VIEW_CASES)/reserved_track_jog.odb
+	$(VIEW_PYTHON) flow/abstract.py $(VIEW_CASES)/reserved_track_jog.odb --out $(VIEW_CASES)/reserved_track_jog.lef
+	$(VIEW_PYTHON) scripts/reserved_tracks.py $(VIEW_CASES)/reserved_track_jog.odb --lef $(VIEW_CASES)/reserved_track_jog.lef \
+	  > $(VIEW_CASES)/reserved_track_jog.txt; test $$? -eq 1
+	grep "^FAIL abstract obstructions" $(VIEW_CASES)/reserved_track_jog.txt
+	python3 tests/cases/altered_timing_model.py --model $(VIEWS)/$(DESIGN)_SS_aged.lib --out $(VIEW_CASES)/altered_SS_aged.lib
+	python3 scripts/check_timing_model.py --odb $(FINAL_ODB) --spef $(VIEWS)/$(DESIGN)_SS_aged.spef \
+	  --netlist $(VIEWS)/$(DESIGN).v --model $(VIEW_CASES)/altered_SS_aged.lib --out $(VIEW_CASES)/altered \
+	  $(VIEW_LIBS_SS_aged) > $(VIEW_CASES)/altered_SS_aged.txt; test $$? -eq 1
+	grep "^FAIL sh6_req_flit\[30\] setup" $(VIEW_CASES)/altered_SS_aged.txt
+	grep "^FAIL sh5_rd_data\[64\] setup" $(VIEW_CASES)/altered_SS_aged.txt
+
+# the checked abstract, models and grade hashes into views/, where signoff compares them with a rebuild
+release-views: views-check
+	@mkdir -p views
+	cp $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) \
+	  $(VIEWS)/SS_aged_libraries.sha256 views/
 
 # reports and checks
 SC_LEFS := $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

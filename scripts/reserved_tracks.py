@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-# Routed M7 shapes and abstract M7 shapes of faaborg_xbar against the reserved tracks (openroad -python)
+# Routed M7 shapes and abstract M7 shapes of faaborg_xbar against the reserved tracks, and the
+# abstract against the routed metal (openroad -python)
 
 import argparse
+import bisect
 import os
 import sys
 
@@ -37,13 +39,30 @@ class Tracks:
         return following < high + self.reach and following <= self.last
 
 
-def via_spans(via, x, layer):
-    return [(x + box.xMin(), x + box.xMax()) for box in via.getBoxes() if box.getTechLayer() == layer]
+def via_boxes(via, x, y, layer, extents):
+    # the via's boxes on the layer, and every box into the extents of its own layer
+    boxes = []
+    for box in via.getBoxes():
+        if box.getTechLayer() is None:
+            continue
+        placed = (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+        extend(extents, box.getTechLayer().getName(), placed)
+        if box.getTechLayer() == layer:
+            boxes.append(placed)
+    return boxes
 
 
-def wire_spans(wire, layer):
-    # x spans on the layer of the wire's segments and via pads
-    spans = []
+def extend(extents, name, box):
+    if name in extents:
+        low_x, low_y, high_x, high_y = extents[name]
+        extents[name] = (min(low_x, box[0]), min(low_y, box[1]), max(high_x, box[2]), max(high_y, box[3]))
+    else:
+        extents[name] = box
+
+
+def wire_boxes(wire, layer, extents):
+    # boxes on the layer of the wire's segments and via pads
+    boxes = []
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -53,10 +72,14 @@ def wire_spans(wire, layer):
             shape = item.shape
             if shape.isVia():
                 via = shape.getTechVia() or shape.getVia()
-                spans += via_spans(via, shape.xMin() - via.getBBox().xMin(), layer)
-            elif shape.getTechLayer() == layer:
-                spans.append((shape.xMin(), shape.xMax()))
-    return spans
+                boxes += via_boxes(via, shape.xMin() - via.getBBox().xMin(), shape.yMin() - via.getBBox().yMin(),
+                                   layer, extents)
+                continue
+            box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            extend(extents, shape.getTechLayer().getName(), box)
+            if shape.getTechLayer() == layer:
+                boxes.append(box)
+    return boxes
 
 
 def patches(wire, layer):
@@ -79,15 +102,23 @@ def patches(wire, layer):
             found += 1
 
 
-def special_spans(swire, layer):
-    spans = []
+def special_boxes(swire, layer, extents):
+    boxes = []
     for box in swire.getWires():
         if box.isVia():
             via = box.getTechVia() or box.getBlockVia()
-            spans += via_spans(via, box.getViaXY()[0], layer)
-        elif box.getTechLayer() == layer:
-            spans.append((box.xMin(), box.xMax()))
-    return spans
+            x, y = box.getViaXY()
+            boxes += via_boxes(via, x, y, layer, extents)
+            continue
+        placed = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        extend(extents, box.getTechLayer().getName(), placed)
+        if box.getTechLayer() == layer:
+            boxes.append(placed)
+    return boxes
+
+
+def spans(boxes):
+    return [(box[0], box[2]) for box in boxes]
 
 
 def check(tracks, named_spans, item, dbu, note=""):
@@ -106,60 +137,101 @@ def check(tracks, named_spans, item, dbu, note=""):
 
 
 def check_database(block, layer, tracks, dbu):
+    # The M7 boxes and the extent of the metal on each layer come back for the abstract's check.
     signal = []
     special = []
+    extents = {}
     unrouted = 0
     unread = 0
     for net in block.getNets():
         if net.getWire() is not None:
-            signal.append((net.getName(), wire_spans(net.getWire(), layer)))
+            signal.append((net.getName(), wire_boxes(net.getWire(), layer, extents)))
             unread += patches(net.getWire(), layer)
         elif not net.getSWires() and net.getITermCount() + net.getBTermCount() > 1:
             unrouted += 1
         for swire in net.getSWires():
-            special.append((net.getName(), special_spans(swire, layer)))
+            special.append((net.getName(), special_boxes(swire, layer, extents)))
     report(unrouted == 0, "routed database", f"{len(signal)} nets with wires, {unrouted} connected nets without")
-    check(tracks, signal, "routed wires and vias", dbu, f", {unread} {LAYER} patches not read")
-    check(tracks, special, "special wires and vias", dbu)
+    check(tracks, [(name, spans(boxes)) for name, boxes in signal], "routed wires and vias", dbu,
+          f", {unread} {LAYER} patches not read")
+    check(tracks, [(name, spans(boxes)) for name, boxes in special], "special wires and vias", dbu)
 
     pins = []
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
             pins.append((bterm.getName(), [(box.xMin(), box.xMax()) for box in bpin.getBoxes() if box.getTechLayer() == layer]))
     check(tracks, pins, "block pins", dbu)
+    return signal + special, extents
 
 
-def check_abstract(db, block, path, layer, tracks, dbu):
+def covered(box, rects):
+    # rects sorted by their left edge, with the widest width among them
+    ordered, lefts, widest = rects
+    first = bisect.bisect_left(lefts, box[2] - widest)
+    last = bisect.bisect_right(lefts, box[0])
+    return any(rect[0] <= box[0] and rect[1] <= box[1] and rect[2] >= box[2] and rect[3] >= box[3]
+               for rect in ordered[first:last])
+
+
+def index_rects(boxes):
+    ordered = sorted(boxes)
+    return ordered, [rect[0] for rect in ordered], max((rect[2] - rect[0] for rect in ordered), default=0)
+
+
+def check_abstract(db, block, path, layer, tracks, dbu, metal, extents):
     if not os.path.exists(path):
-        report(False, "abstract", f"{path} missing")
+        report(False, f"abstract {path}", "missing")
         return
     library = odb.read_lef(db, path)
     master = library.findMaster(block.getName()) if library is not None else None
     if master is None:
-        report(False, "abstract", f"no macro {block.getName()} in {path}")
+        report(False, f"abstract {path}", f"no macro {block.getName()}")
         return
     width, height = master.getWidth(), master.getHeight()
     die = block.getDieArea()
-    report((width, height) == (die.dx(), die.dy()), "abstract size",
+    report((width, height) == (die.dx(), die.dy()), f"abstract size ({path})",
            f"{width / dbu:.3f} x {height / dbu:.3f} um against a die of {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um")
 
     # macro coordinates count from the die's lower left corner
-    shift = die.xMin()
-    obstructions = [("OBS", [(shift + box.xMin(), shift + box.xMax()) for box in master.getObstructions()
-                             if box.getTechLayer() == layer])]
-    check(tracks, obstructions, "abstract obstructions", dbu)
+    shift_x, shift_y = die.xMin(), die.yMin()
+    shapes = {}
+    for box in master.getObstructions():
+        if box.getTechLayer() is not None:
+            shapes.setdefault(box.getTechLayer().getName(), []).append(
+                (shift_x + box.xMin(), shift_y + box.yMin(), shift_x + box.xMax(), shift_y + box.yMax()))
+    obstructions = [("OBS", spans(shapes.get(LAYER, [])))]
+    check(tracks, obstructions, f"abstract obstructions ({path})", dbu)
     pins = []
     for mterm in master.getMTerms():
         for mpin in mterm.getMPins():
-            pins.append((mterm.getName(), [(shift + box.xMin(), shift + box.xMax()) for box in mpin.getGeometry()
-                                           if box.getTechLayer() == layer]))
-    check(tracks, pins, "abstract pins", dbu)
+            boxes = [(shift_x + box.xMin(), shift_y + box.yMin(), shift_x + box.xMax(), shift_y + box.yMax())
+                     for box in mpin.getGeometry() if box.getTechLayer() is not None and box.getTechLayer() == layer]
+            pins.append((mterm.getName(), spans(boxes)))
+            shapes.setdefault(LAYER, []).extend(boxes)
+    check(tracks, pins, f"abstract pins ({path})", dbu)
+
+    # The abstract must show every M7 shape of the block, so that metal on a reserved track
+    # can't hide under the strips.
+    rects = index_rects(shapes.get(LAYER, []))
+    missing = [(name, box) for name, boxes in metal for box in boxes if not covered(box, rects)]
+    report(not missing, f"abstract covers {LAYER} metal ({path})",
+           f"{sum(len(boxes) for _, boxes in metal)} {LAYER} shapes of the database, {len(missing)} outside the "
+           f"abstract's {LAYER} obstructions and pins")
+    for name, box in missing[:5]:
+        print(f"     {name}: x {box[0] / dbu:.3f} to {box[2] / dbu:.3f} um, y {box[1] / dbu:.3f} to {box[3] / dbu:.3f} um")
+
+    # layers below: the extent of the block's metal on each lies inside one obstruction
+    below = [name for name in extents if 0 < db.getTech().findLayer(name).getRoutingLevel() < layer.getRoutingLevel()]
+    open_layers = [name for name in sorted(below) if not covered(extents[name], index_rects(shapes.get(name, [])))]
+    report(not open_layers, f"abstract covers the layers below ({path})",
+           f"{len(below)} layers below {LAYER} hold metal"
+           + (f", not covered by one obstruction: {', '.join(open_layers)}" if open_layers else ", each covered by an obstruction"))
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb", help="routed database")
-    parser.add_argument("--lef", help="abstract of the block")
+    parser.add_argument("--lef", action="append", default=[], help="abstract of the block, once for each copy")
     arguments = parser.parse_args()
 
     db = odb.dbDatabase.create()
@@ -179,9 +251,9 @@ def main():
           f"every {tracks.period / dbu:.3f} um, kept clear to {tracks.reach / dbu:.3f} um either side; "
           f"{blockages} full-height {LAYER} blockages in the database")
 
-    check_database(block, layer, tracks, dbu)
-    if arguments.lef:
-        check_abstract(db, block, arguments.lef, layer, tracks, dbu)
+    metal, extents = check_database(block, layer, tracks, dbu)
+    for path in arguments.lef:
+        check_abstract(db, block, path, layer, tracks, dbu, metal, extents)
 
     if not all(results):
         print(f"reserved_tracks: {results.count(False)} of {len(results)} items failed")

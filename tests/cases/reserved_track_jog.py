@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Copies of a routed database and of its abstract, each with an M7 jog across two reserved tracks,
-# which reserved_tracks.py must refuse
+# which reserved_tracks.py must refuse; without --abstract only the database is copied, for
+# flow/abstract.py to write its own abstract of it
 # openroad -python tests/cases/reserved_track_jog.py --routed ROUTED.odb --abstract build/views/faaborg_xbar.lef \
 #   --out build/cases/reserved_track_jog.odb --lef build/cases/reserved_track_jog.lef
 
@@ -12,9 +13,9 @@ import odb
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--routed", required=True)
-parser.add_argument("--abstract", required=True)
+parser.add_argument("--abstract")
 parser.add_argument("--out", required=True)
-parser.add_argument("--lef", required=True)
+parser.add_argument("--lef")
 arguments = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -29,11 +30,9 @@ x_start = origin + (300 * 3 + 1) * step
 x_end = x_start + 7 * step
 y = (block.getDieArea().yMin() + block.getDieArea().yMax()) // 2
 
-# the jog on a routed net, a signal net where there is one, built on a scratch net and appended
+# the jog on a routed net, a signal net where there is one, built on a scratch net and appended;
+# a database without signal wires keeps it on the scratch net
 routed = sorted((net for net in block.getNets() if net.getWire() is not None), key=lambda net: net.getSigType() != "SIGNAL")
-if not routed:
-    raise SystemExit("reserved_track_jog: no routed net in the database")
-net = routed[0]
 scratch = odb.dbNet_create(block, "reserved_track_jog_scratch")
 wire = odb.dbWire_create(scratch)
 encoder = odb.dbWireEncoder()
@@ -42,10 +41,17 @@ encoder.newPath(layer, "ROUTED")
 encoder.addPoint(x_start, y)
 encoder.addPoint(x_end, y)
 encoder.end()
-net.getWire().append(wire)
-odb.dbNet_destroy(scratch)
+net = routed[0] if routed else scratch
+if routed:
+    net.getWire().append(wire)
+    odb.dbNet_destroy(scratch)
 pathlib.Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
 odb.write_db(db, arguments.out)
+
+if arguments.abstract is None:
+    print(f"reserved_track_jog: {net.getName()} jogs on M7 from x {x_start / dbu:.3f} to {x_end / dbu:.3f} um "
+          f"at y {y / dbu:.3f} um, in {arguments.out}")
+    raise SystemExit(0)
 
 # the same jog as an M7 obstruction of the abstract
 half = layer.getWidth() / 2
