@@ -285,7 +285,7 @@ LAYOUT_THREADS ?= 4
 LAYOUT_CASES := $(BUILD)/cases/layout
 LAYOUT_PYTHON := openroad -python -no_splash -threads $(LAYOUT_THREADS)
 
-.PHONY: clock-wires clock-guides reserved-tracks implementation-report layout-checks-refuse
+.PHONY: clock-wires clock-guides clock-guides-refuse reserved-tracks implementation-report layout-checks-refuse
 clock-wires:
 	$(LAYOUT_PYTHON) scripts/clock_wires.py $(ROUTED_ODB)
 
@@ -293,6 +293,13 @@ clock-wires:
 GRT_ODB ?= $(OUT)/grt.odb
 clock-guides:
 	$(LAYOUT_PYTHON) scripts/clock_wires.py --guides $(GRT_ODB)
+
+# a trunk net with a long M4 guide must be refused
+clock-guides-refuse:
+	@mkdir -p $(LAYOUT_CASES)
+	$(LAYOUT_PYTHON) tests/cases/trunk_guide_detour.py --grt $(GRT_ODB) --out $(LAYOUT_CASES)/trunk_guide_detour.odb
+	$(LAYOUT_PYTHON) scripts/clock_wires.py --guides $(LAYOUT_CASES)/trunk_guide_detour.odb > $(LAYOUT_CASES)/trunk_guide_detour.txt; test $$? -eq 1
+	grep "^FAIL trunk guides on M6 and M7" $(LAYOUT_CASES)/trunk_guide_detour.txt
 
 reserved-tracks:
 	$(LAYOUT_PYTHON) scripts/reserved_tracks.py $(ROUTED_ODB) $(if $(ABSTRACT_LEF),--lef $(ABSTRACT_LEF))

@@ -367,7 +367,7 @@ proc hold_class {inst} {
       continue
     }
     set load [$iterm getInst]
-    if {[string match hold* [$load getName]]} {
+    if {[regexp {(^|/)hold[0-9]+$} [$load getName]]} {
       lappend classes chained
     } elseif {[[$load getMaster] isBlock]} {
       lappend classes sram
@@ -382,7 +382,7 @@ proc hold_class {inst} {
 set hold_counts [dict create chained 0 sram 0 scan 0 data 0]
 set hold_total 0
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
     dict incr hold_counts [hold_class $inst]
     incr hold_total
   }

@@ -174,7 +174,9 @@ def off_trunk_layers(net, tech, dbu):
 
 
 # guide length off the trunk layers away from the net's pins, and the longest such guide, in dbu
-def off_trunk_guides(net, tech):
+# A lower-layer guide is pin access when it covers a pin of the net and spans one gcell, which is
+# how the global route reaches a cell pin on M1 from M6.
+def off_trunk_guides(net, tech, gcell):
     low = level(tech, TRUNK_LAYERS[0])
     high = level(tech, TRUNK_LAYERS[-1])
     pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
@@ -187,7 +189,7 @@ def off_trunk_guides(net, tech):
             continue
         box = guide.getBox()
         length = max(box.dx(), box.dy())
-        if routing < low and any(box.intersects(pin) for pin in pins):
+        if routing < low and length <= gcell and any(box.intersects(pin) for pin in pins):
             stubs += length
         else:
             other += length
@@ -202,16 +204,24 @@ def check_guides(block, tech, dbu, nets, worst):
     report(bool(trunk) and not unguided, "guided trunk nets",
            f"{len(trunk) - len(unguided)} of {len(trunk)} have guides"
            + (f", not {', '.join(unguided[:3])}" if unguided else ""))
+    grid = block.getGCellGrid()
+    if grid is None or len(grid.getGridX()) < 2:
+        report(False, "gcell grid", "the database has no gcell grid, so it was not globally routed")
+        return
+    columns = grid.getGridX()
+    rows = grid.getGridY()
+    gcell = max(columns[1] - columns[0], rows[1] - rows[0])
     stub_total = 0
     faults = []
     for net in trunk:
-        stubs, other, largest = off_trunk_guides(net, tech)
+        stubs, other, largest = off_trunk_guides(net, tech, gcell)
         stub_total += stubs
         if other:
             faults.append((other, largest, net.getName()))
     faults.sort(reverse=True)
     report(not faults, f"trunk guides on {' and '.join(TRUNK_LAYERS)}",
-           f"{stub_total / dbu:.1f} um of lower-layer guides in gcells at the nets' pins, "
+           f"{stub_total / dbu:.1f} um of lower-layer guides in single gcells at the nets' pins "
+           f"(gcell {gcell / dbu:.2f} um), "
            f"{sum(fault[0] for fault in faults) / dbu:.1f} um elsewhere on {len(faults)} nets")
     for other, largest, name in faults[:worst]:
         print(f"     {name}: {other / dbu:.2f} um of guides off {' and '.join(TRUNK_LAYERS)}, longest {largest / dbu:.2f} um")
