@@ -140,6 +140,7 @@ module slice_if
   logic last_side;
   logic serve;
   logic load;
+  logic hold;
   logic [ENTRY_BITS-1:0] served;
   logic out_valid;
   logic out_clk;
@@ -156,7 +157,8 @@ module slice_if
   end
 
   assign served = queue_head[serve];
-  assign load = queue_ready[serve] && (!out_valid || sl_req_ready);
+  assign load = queue_ready[serve] && !hold && (!out_valid || sl_req_ready);
+
   assign queue_pop[0] = load && !serve;
   assign queue_pop[1] = load && serve;
 
@@ -298,6 +300,57 @@ module slice_if
         assert (response_count_next[side] <= RESPONSE_DEPTH)
         else $error("slice %0d: response queue overflow on side %0d", SLICE, side);
       end
+    end
+  end
+
+  // The slice answers in the order it takes reads, and each ring side drains only half a
+  // beat per cycle. While the slice has a backlog, a read from the side that sent the last
+  // one waits up to ALTERNATION_WAIT cycles for a read from the other side, so that the
+  // answers keep alternating between the sides. The backlog keeps the slice busy meanwhile.
+  logic [1:0][8:0] owed;
+  logic [1:0] owed_any;
+  logic backlog;
+  logic last_read_side;
+  logic [3:0] wait_count;
+  logic read_start;
+  logic repeat_read;
+  logic [1:0] read_sent;
+  logic [1:0] read_answered;
+
+  assign read_start = !in_packet && served[ENTRY_BITS-2];
+  assign repeat_read = read_start && queue_ready[serve] && serve == last_read_side && !queue_ready[!serve];
+  assign hold = repeat_read && owed_any[!serve] && backlog && wait_count != 4'(ALTERNATION_WAIT);
+
+  for (genvar side = 0; side < 2; side++) begin : g_owed
+    logic [8:0] owed_next;
+
+    // answers leave against the direction their request came in
+    assign read_sent[side] = load && read_start && serve == 1'(side);
+    assign read_answered[side] = accept && sl_rsp_flit[RSP_BEAT] && arriving_direction != 1'(side);
+    assign owed_next = owed[side] + 9'(read_sent[side]) - 9'(read_answered[side]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owed[side] <= 9'd0;
+        owed_any[side] <= 1'b0;
+      end else begin
+        owed[side] <= owed_next;
+        owed_any[side] <= owed_next != 9'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      backlog <= 1'b0;
+      last_read_side <= 1'b0;
+      wait_count <= 4'd0;
+    end else begin
+      backlog <= 10'(owed[0]) + 10'(owed[1]) + 10'(read_sent[0]) + 10'(read_sent[1]) >= 10'(ALTERNATION_BACKLOG) + 10'(read_answered[0]) + 10'(read_answered[1]);
+      if (load && read_start) begin
+        last_read_side <= serve;
+      end
+      wait_count <= hold ? wait_count + 4'd1 : 4'd0;
     end
   end
 

@@ -19,6 +19,10 @@ package xbar_pkg;
   localparam int ROB_STAGING_DEPTH = 4;
   localparam int ROB_WRITE_FIRST = 2;
 
+  // read alternation at a slice: reads outstanding before a repeat waits, and the longest wait
+  localparam int ALTERNATION_BACKLOG = 8;
+  localparam int ALTERNATION_WAIT = 8;
+
   // credit limit register clamp
   localparam int CREDIT_LIMIT_MIN = 3;
 
