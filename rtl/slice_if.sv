@@ -304,53 +304,36 @@ module slice_if
   end
 
   // The slice answers in the order it takes reads, and each ring side drains only half a
-  // beat per cycle. While the slice has a backlog, a read from the side that sent the last
-  // one waits up to ALTERNATION_WAIT cycles for a read from the other side, so that the
-  // answers keep alternating between the sides. The backlog keeps the slice busy meanwhile.
-  logic [1:0][8:0] owed;
-  logic [1:0] owed_any;
-  logic backlog;
+  // beat per cycle. While the slice owes at least 8 reads, a read from the side that sent
+  // the last one waits for a read from the other side, up to ALTERNATION_WAIT cycles after
+  // the last read, so that the answers keep alternating between the sides. The 8 reads
+  // owed keep the slice busy for longer than the wait.
+  logic [9:0] owed;
   logic last_read_side;
-  logic [3:0] wait_count;
+  logic [2:0] since_read;
   logic read_start;
-  logic repeat_read;
-  logic [1:0] read_sent;
-  logic [1:0] read_answered;
+  logic read_sent;
+  logic read_answered;
 
   assign read_start = !in_packet && served[ENTRY_BITS-2];
-  assign repeat_read = read_start && queue_ready[serve] && serve == last_read_side && !queue_ready[!serve];
-  assign hold = repeat_read && owed_any[!serve] && backlog && wait_count != 4'(ALTERNATION_WAIT);
-
-  for (genvar side = 0; side < 2; side++) begin : g_owed
-    logic [8:0] owed_next;
-
-    // answers leave against the direction their request came in
-    assign read_sent[side] = load && read_start && serve == 1'(side);
-    assign read_answered[side] = accept && sl_rsp_flit[RSP_BEAT] && arriving_direction != 1'(side);
-    assign owed_next = owed[side] + 9'(read_sent[side]) - 9'(read_answered[side]);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        owed[side] <= 9'd0;
-        owed_any[side] <= 1'b0;
-      end else begin
-        owed[side] <= owed_next;
-        owed_any[side] <= owed_next != 9'd0;
-      end
-    end
-  end
+  assign hold = read_start && serve == last_read_side && !queue_ready[!serve] && owed[9:3] != 7'd0
+                && since_read != 3'(ALTERNATION_WAIT);
+  assign read_sent = load && read_start;
+  assign read_answered = accept && sl_rsp_flit[RSP_BEAT];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      backlog <= 1'b0;
+      owed <= 10'd0;
       last_read_side <= 1'b0;
-      wait_count <= 4'd0;
+      since_read <= 3'd0;
     end else begin
-      backlog <= 10'(owed[0]) + 10'(owed[1]) + 10'(read_sent[0]) + 10'(read_sent[1]) >= 10'(ALTERNATION_BACKLOG) + 10'(read_answered[0]) + 10'(read_answered[1]);
-      if (load && read_start) begin
+      owed <= owed + 10'(read_sent) - 10'(read_answered);
+      if (read_sent) begin
         last_read_side <= serve;
+        since_read <= 3'd0;
+      end else if (since_read != 3'(ALTERNATION_WAIT)) begin
+        since_read <= since_read + 3'd1;
       end
-      wait_count <= hold ? wait_count + 4'd1 : 4'd0;
     end
   end
 

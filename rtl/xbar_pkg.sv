@@ -19,9 +19,8 @@ package xbar_pkg;
   localparam int ROB_STAGING_DEPTH = 4;
   localparam int ROB_WRITE_FIRST = 2;
 
-  // read alternation at a slice: reads outstanding before a repeat waits, and the longest wait
-  localparam int ALTERNATION_BACKLOG = 8;
-  localparam int ALTERNATION_WAIT = 8;
+  // cycles after a read that a read from the same ring side waits for the other side
+  localparam int ALTERNATION_WAIT = 6;
 
   // credit limit register clamp
   localparam int CREDIT_LIMIT_MIN = 3;
