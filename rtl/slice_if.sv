@@ -304,30 +304,43 @@ module slice_if
   end
 
   // The slice answers in the order it takes reads, and each ring side drains only half a
-  // beat per cycle. While the slice owes at least 8 reads, a read from the side that sent
-  // the last one waits for a read from the other side, up to ALTERNATION_WAIT cycles after
-  // the last read, so that the answers keep alternating between the sides. The 8 reads
-  // owed keep the slice busy for longer than the wait.
-  logic [9:0] owed;
+  // beat per cycle. While both port groups owe at least 8 reads here, a read from the side
+  // that sent the last one waits for a read from the other side, up to ALTERNATION_WAIT
+  // cycles after the last read, so that the answers keep alternating between the sides.
+  // The wait still leaves each side its half of the slice, and a group that sends little
+  // or nothing here never holds the other one up.
+  logic [1:0][8:0] owed;
+  logic [1:0] read_answered;
   logic last_read_side;
   logic [2:0] since_read;
   logic read_start;
   logic read_sent;
-  logic read_answered;
+  logic both_owed;
 
   assign read_start = !in_packet && served[ENTRY_BITS-2];
-  assign hold = read_start && serve == last_read_side && !queue_ready[!serve] && owed[9:3] != 7'd0
+  assign both_owed = owed[0][8:3] != 6'd0 && owed[1][8:3] != 6'd0;
+  assign hold = read_start && serve == last_read_side && !queue_ready[!serve] && both_owed
                 && since_read != 3'(ALTERNATION_WAIT);
   assign read_sent = load && read_start;
-  assign read_answered = accept && sl_rsp_flit[RSP_BEAT];
+
+  // answers leave against the direction their read came in
+  for (genvar side = 0; side < 2; side++) begin : g_owed
+    assign read_answered[side] = accept && sl_rsp_flit[RSP_BEAT] && arriving_direction != 1'(side);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owed[side] <= 9'd0;
+      end else begin
+        owed[side] <= owed[side] + 9'(read_sent && serve == 1'(side)) - 9'(read_answered[side]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed <= 10'd0;
       last_read_side <= 1'b0;
       since_read <= 3'd0;
     end else begin
-      owed <= owed + 10'(read_sent) - 10'(read_answered);
       if (read_sent) begin
         last_read_side <= serve;
         since_read <= 3'd0;

@@ -19,8 +19,9 @@ package xbar_pkg;
   localparam int ROB_STAGING_DEPTH = 4;
   localparam int ROB_WRITE_FIRST = 2;
 
-  // cycles after a read that a read from the same ring side waits for the other side
-  localparam int ALTERNATION_WAIT = 6;
+  // cycles after a read that a read from the same ring side waits for the other side,
+  // one read for each side in the four cycles that the slice takes for two sectors
+  localparam int ALTERNATION_WAIT = 4;
 
   // credit limit register clamp
   localparam int CREDIT_LIMIT_MIN = 3;
