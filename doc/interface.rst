@@ -323,6 +323,12 @@ Where requests meet
    * - Two ports, one slice
      - The ports of a group are served round robin for each ring direction. Every waiting
        request leaves within a bounded time. The order between ports is free.
+   * - Reads of both port groups for one slice
+     - The order between the groups is free. While each group has 8 or more reads sent to the
+       slice and not yet answered, the block sends the two groups' reads to the slice in turn
+       where it can. A read then waits for one of the other group at most until 4 cycles after
+       the previous read was sent, so that a slice answering in order returns its sectors to
+       the two groups in turn.
    * - Register write in mid-traffic
      - Takes effect within a few cycles after ``reg_ack`` rises. A credit limit applies to
        flits that leave after it takes effect, and a slice queue never overflows whatever

@@ -482,6 +482,17 @@ flit's credit. Packets arrive whole and on consecutive cycles, so the flits of a
 only for ``sl{s}_req_ready``. ``slice_if`` asserts that each request packet arrives whole, from
 the group expected on that side and over the short route.
 
+Reads are also kept alternating when the slice is shared. ``slice_if`` counts, for each side,
+the reads it has sent to the slice and not yet had answered (a read counts from its move into
+the output register to the acceptance of its beat 1). While both counts are 8 or more, a read
+from the side that sent the last read waits if the other queue holds no packet, until
+``ALTERNATION_WAIT`` (4) cycles have passed since the last read. A read from the other side
+ends the wait at once, and so does the fourth cycle, so every side still gets at least one read
+in four cycles, its half of the slice. A write is never held, and a side whose group owes the
+slice fewer than 8 reads never makes the other side wait. For example, port 0 streaming reads
+to slice 2 alone is never held, whatever the slice's latency, because group 1 owes slice 2
+nothing.
+
 Response beats from ``sl{s}_rsp`` are registered in an input register and pushed into the
 response queue of the ring side that leads to the group of the tag's port. Each queue holds
 ``RSP_QUEUE_DEPTH`` (4) beats and its head is the stop's candidate in that direction.
@@ -891,12 +902,22 @@ that side must have a beat ready whenever such a slot comes by. The alternating 
 in order, its sectors alternate between the two ring sides, and each side's response queue is
 fed two beats every four cycles, the rate of its free slots. Without the alternation a run of
 sectors for one side would fill that side's queue, stop ``sl{s}_rsp_ready``, and leave slots on
-the other side's link empty. The alternation only works while both request queues hold a
-packet, so a slice whose requests come unevenly from the two groups still sends runs to one
-side. Reservations bound how long a slice stop can be shut out, to its ``RESERVE`` wait plus the
-few cycles a reservation takes to arrive. This figure has no margin, and the testbench measures
-it over the steady-state window given in the interface document against the targets stated
-there.
+the other side's link empty. Reservations bound how long a slice stop can be shut out, to its
+``RESERVE`` wait plus the few cycles a reservation takes to arrive.
+
+Note that the backlog of this load sits in the slice, not in ``slice_if``. Each port keeps its
+64 ROB entries in use, so about a hundred reads wait in each slice while the request queues in
+``slice_if`` are mostly empty. Taking turns between two queues then alternates almost nothing,
+and the slice answers in whatever order the two groups' reads happened to arrive. Without the
+wait described under `slice_if`_, run 14 measured 58.4 to 58.9 B per cycle at ``RESERVE`` 4444
+and 50.6 to 58.2 B per cycle at FFFF, depending on the phase of the ROB read edge against the
+traffic. About a third of the empty entry slots came from both slices of a pair answering the
+same group at once, and most of the rest from a slice whose ready was low because its other
+side's queue was full. With the wait, both groups owe every slice far more than 8 reads under
+this load, the reads alternate exactly, and run 14 measured 64 B per cycle with no empty entry
+slot at both ``RESERVE`` settings and both phases. This figure has no margin, and the
+testbench measures it over the steady-state window given in the interface document against the
+targets stated there.
 
 Link lengths
 ~~~~~~~~~~~~
@@ -969,9 +990,9 @@ Counting the registers in the RTL gives more flops than that estimate:
      - 6
      - 2,096
    * - ``slice_if``
-     - 3,860
+     - 3,882
      - 4
-     - 15,440
+     - 15,528
    * - ``reg_block``, reset synchronizers and reset stages
      -
      -
@@ -979,7 +1000,7 @@ Counting the registers in the RTL gives more flops than that estimate:
    * - Total
      -
      -
-     - 38,691
+     - 38,779
 
 At 0.36 um2 these flops alone take 14,090 um2, so the outline is well above the first
 estimate. The synthesized netlist of run 04 (commit 6b75e3c) has 149,718 cells, of which
@@ -1359,7 +1380,9 @@ queue overflows, and freedom from deadlock and from starvation of a waiting writ
 one group are the smallest size at which requests collide, since they share the round robin, the
 injection register and the pools. The model leaves out group 1 except one response source at S0,
 the request queue beyond its head, stages that only add latency and address bits beyond the
-slice.
+slice. The read alternation of ``slice_if`` is not modelled either. It delays a read at most
+four cycles, changes no order within a side and touches no credit, so neither model's
+properties depend on it, and neither model has been run again since it was added.
 
 The ROB pipeline model (``rob_pipeline.m``) follows one port's issue and ROB pipeline cycle by
 cycle, with eight ROB entries instead of 64. Sectors complete on the two ring sides in any order

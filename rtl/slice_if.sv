@@ -334,6 +334,13 @@ module slice_if
         owed[side] <= owed[side] + 9'(read_sent && serve == 1'(side)) - 9'(read_answered[side]);
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && read_answered[side]) begin
+        assert (owed[side] != 9'd0)
+        else $error("slice %0d: sector returned for side %0d with no read owed", SLICE, side);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
