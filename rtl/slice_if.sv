@@ -140,6 +140,7 @@ module slice_if
   logic last_side;
   logic serve;
   logic load;
+  logic hold;
   logic [ENTRY_BITS-1:0] served;
   logic out_valid;
   logic out_clk;
@@ -156,7 +157,8 @@ module slice_if
   end
 
   assign served = queue_head[serve];
-  assign load = queue_ready[serve] && (!out_valid || sl_req_ready);
+  assign load = queue_ready[serve] && !hold && (!out_valid || sl_req_ready);
+
   assign queue_pop[0] = load && !serve;
   assign queue_pop[1] = load && serve;
 
@@ -297,6 +299,60 @@ module slice_if
       if (rst_n) begin
         assert (response_count_next[side] <= RESPONSE_DEPTH)
         else $error("slice %0d: response queue overflow on side %0d", SLICE, side);
+      end
+    end
+  end
+
+  // The slice answers in the order it takes reads, and each ring side drains only half a
+  // beat per cycle. While both port groups owe at least 8 reads here, a read from the side
+  // that sent the last one waits for a read from the other side, up to ALTERNATION_WAIT
+  // cycles after the last read, so that the answers keep alternating between the sides.
+  // The wait still leaves each side its half of the slice, and a group that sends little
+  // or nothing here never holds the other one up.
+  logic [1:0][8:0] owed;
+  logic [1:0] read_answered;
+  logic last_read_side;
+  logic [2:0] since_read;
+  logic read_start;
+  logic read_sent;
+  logic both_owed;
+
+  assign read_start = !in_packet && served[ENTRY_BITS-2];
+  assign both_owed = owed[0][8:3] != 6'd0 && owed[1][8:3] != 6'd0;
+  assign hold = read_start && serve == last_read_side && !queue_ready[!serve] && both_owed
+                && since_read != 3'(ALTERNATION_WAIT);
+  assign read_sent = load && read_start;
+
+  // answers leave against the direction their read came in
+  for (genvar side = 0; side < 2; side++) begin : g_owed
+    assign read_answered[side] = accept && sl_rsp_flit[RSP_BEAT] && arriving_direction != 1'(side);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owed[side] <= 9'd0;
+      end else begin
+        owed[side] <= owed[side] + 9'(read_sent && serve == 1'(side)) - 9'(read_answered[side]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && read_answered[side]) begin
+        assert (owed[side] != 9'd0)
+        else $error("slice %0d: sector returned for side %0d with no read owed", SLICE, side);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_read_side <= 1'b0;
+      since_read <= 3'd0;
+    end else begin
+      if (read_sent) begin
+        last_read_side <= serve;
+        since_read <= 3'd0;
+      end else if (since_read != 3'(ALTERNATION_WAIT)) begin
+        since_read <= since_read + 3'd1;
       end
     end
   end
