@@ -310,6 +310,8 @@ module faaborg_xbar_tb;
   bit reset_fell = 1'b0;
   bit [PORTS-1:0] req_ready_risen = '0;
   bit [SLICES-1:0] rsp_ready_risen = '0;
+  int req_ready_edge [PORTS] = '{default: 0};
+  int rsp_ready_edge [SLICES] = '{default: 0};
   bit reg_monitor = 1'b0;
   bit reg_ack_last = 1'b0;
   int reg_reset_edges = 0;
@@ -908,17 +910,50 @@ module faaborg_xbar_tb;
 
   // A ready falls again only after a transfer, which needs it high, so each must be seen
   // high at one of the first five edges after the release.
-  function automatic void check_ready_rise();
-    if (powerup_edges < 4 || rst_n !== 1'b1 || test_mode === 1'b1 || release_edges >= READY_EDGES) return;
-    if (release_edges == 0) begin
+  function automatic void note_ready_rise(input int edge_number);
+    if (edge_number == 1) begin
       req_ready_risen = '0;
       rsp_ready_risen = '0;
     end
-    for (int p = 0; p < PORTS; p++) if (sh_req_ready[p] === 1'b1) req_ready_risen[p] = 1'b1;
-    for (int s = 0; s < SLICES; s++) if (sl_rsp_ready[s] === 1'b1) rsp_ready_risen[s] = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (sh_req_ready[p] === 1'b1 && !req_ready_risen[p]) begin
+        req_ready_risen[p] = 1'b1;
+        req_ready_edge[p] = edge_number;
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (sl_rsp_ready[s] === 1'b1 && !rsp_ready_risen[s]) begin
+        rsp_ready_risen[s] = 1'b1;
+        rsp_ready_edge[s] = edge_number;
+      end
+    end
+  endfunction
+
+  // Every unit and pin group leaves reset through a stage of the same depth, so all
+  // twelve readies rise on one edge.
+  function automatic void check_ready_edges(input string when);
+    string edges;
+    bit apart;
+    edges = "";
+    apart = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      edges = {edges, $sformatf(" sh%0d %0d", p, req_ready_edge[p])};
+      if (req_ready_edge[p] != req_ready_edge[0]) apart = 1'b1;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      edges = {edges, $sformatf(" sl%0d %0d", s, rsp_ready_edge[s])};
+      if (rsp_ready_edge[s] != req_ready_edge[0]) apart = 1'b1;
+    end
+    if (apart) fail($sformatf("sh_req_ready and sl_rsp_ready rose on different edges %s, first high at edge:%s", when, edges));
+  endfunction
+
+  function automatic void check_ready_rise();
+    if (powerup_edges < 4 || rst_n !== 1'b1 || test_mode === 1'b1 || release_edges >= READY_EDGES) return;
+    note_ready_rise(release_edges + 1);
     if (release_edges == READY_EDGES - 1) begin
       if (req_ready_risen !== '1) fail($sformatf("sh_req_ready %b not yet high at edge %0d after the reset", ~req_ready_risen, READY_EDGES));
       if (rsp_ready_risen !== '1) fail($sformatf("sl_rsp_ready %b not yet high at edge %0d after the reset", ~rsp_ready_risen, READY_EDGES));
+      if (req_ready_risen === '1 && rsp_ready_risen === '1) check_ready_edges("after the reset");
     end
   endfunction
 
@@ -2105,7 +2140,6 @@ module faaborg_xbar_tb;
     bit [31:0] data;
     longint delivered;
     longint presented;
-    int waited;
     int id;
     default_models();
     make_pools(32, 8);
@@ -2210,14 +2244,14 @@ module faaborg_xbar_tb;
     repeat (6) @(negedge clk);
     rst_n = 1'b1;
     release_cycle = cycle;
-    waited = 0;
-    do begin
+    for (int edge_number = 1; edge_number <= 4; edge_number++) begin
       @(posedge clk);
       #0.1;
-      waited++;
-    end while ((sh_req_ready !== '1 || sl_rsp_ready !== '1) && waited < 4);
-    if (sh_req_ready !== '1 || sl_rsp_ready !== '1)
-      fail($sformatf("test mode: sh_req_ready %b, sl_rsp_ready %b four cycles after rst_n rose", sh_req_ready, sl_rsp_ready));
+      note_ready_rise(edge_number);
+    end
+    if (req_ready_risen !== '1 || rsp_ready_risen !== '1)
+      fail($sformatf("test mode: sh_req_ready %b, sl_rsp_ready %b not yet high four cycles after rst_n rose", ~req_ready_risen, ~rsp_ready_risen));
+    else check_ready_edges("in test mode");
     reg_expect(REG_HASH, 32'd0, "after a fabric reset in test mode");
     reg_expect(REG_CREDIT + 8'd2, CREDIT_RESET, "after a fabric reset in test mode");
     @(negedge clk);
