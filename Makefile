@@ -9,7 +9,7 @@ STAMPS := $(BUILD)/stamps
 OUT := $(BUILD)/$(DESIGN)
 RTL := rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all grade synth floorplan place cts grt route eco final views unit-cells check-floorplan picture early clean FORCE
+.PHONY: all grade synth floorplan global-place place cts grt route eco final views unit-cells check-floorplan picture early clean FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes: each .sum file is rewritten only when
@@ -69,17 +69,35 @@ $(OUT)/floorplan.odb: $(STAMPS)/floorplan.sum
 	$(ORFS) do-floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
 
-# placement, scan stitching
-PLACE_SCRIPTS := flow/post_global_place.tcl flow/post_detail_place.tcl flow/scan.tcl
+# global placement, scan stitching
+# CI stops here. The two targets run the sub-steps of ORFS's do-place in its order.
+GLOBAL_PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan.tcl
+
+global-place: $(OUT)/global_placed.odb
+
+$(STAMPS)/global_place.sum: $(OUT)/floorplan.odb FORCE
+	$(call content_stamp,$(OUT)/floorplan.odb $(GLOBAL_PLACE_SCRIPTS) flow/config.mk)
+
+$(OUT)/global_placed.odb: $(STAMPS)/global_place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(ORFS_RESULTS)/3_3_place_gp.odb $@
+
+# CI's checks read a legal copy, because global placement leaves cells off the rows and inside
+# the SRAM keep-outs. The copy feeds no later stage.
+$(OUT)/global_legal.odb: $(OUT)/global_placed.odb scripts/legalize.tcl
+	ODB=$< OUT=$@ openroad -no_splash -threads 1 -exit scripts/legalize.tcl
+
+# design repair, detailed placement, setup repair
+PLACE_SCRIPTS := flow/post_detail_place.tcl
 
 place: $(OUT)/placed.odb
 
-$(STAMPS)/place.sum: $(OUT)/floorplan.odb FORCE
-	$(call content_stamp,$(OUT)/floorplan.odb $(PLACE_SCRIPTS) flow/config.mk)
+$(STAMPS)/place.sum: $(OUT)/global_placed.odb FORCE
+	$(call content_stamp,$(OUT)/global_placed.odb $(PLACE_SCRIPTS) flow/config.mk)
 
 $(OUT)/placed.odb: $(STAMPS)/place.sum
-	$(ORFS) do-place
-	cp $(ORFS_RESULTS)/3_3_place_gp.odb $(OUT)/global_placed.odb
+	cp $(OUT)/global_placed.odb $(ORFS_RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(ORFS_RESULTS)/3_place.odb $@
 	cp $(ORFS_REPORTS)/placed_timing.rpt $(ORFS_REPORTS)/placed.png $(OUT)/
 
@@ -181,7 +199,10 @@ unit-cells: $(OUT)/synth.v
 	python3 scripts/unit_cells.py --netlist $< \
 	  --lef $(SC_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef | tee $(OUT)/unit_cells.txt
 
-check-floorplan: $(OUT)/placed.odb
+# CI gives its legal copy of the global placement
+CHECK_ODB ?= $(OUT)/placed.odb
+
+check-floorplan: $(CHECK_ODB)
 	openroad -python -no_splash scripts/check_floorplan.py --floorplan $(OUT)/floorplan.odb --placed $< \
 	  --config flow/config.mk --fastroute flow/fastroute.tcl
 
