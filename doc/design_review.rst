@@ -5,7 +5,8 @@ The plan was reviewed from the requirements and the plan alone, before design wo
 Each finding below was shown with a concrete failing case, and the design was changed as
 stated. DR13 was found later, while the ROB staging depth was derived in the specification,
 and DR14 to DR17 came from a second reading of the plan. Those four held for the plan as
-written, and the design already answered each of them.
+written, and the design already answered each of them. DR18 to DR22 review a later change
+to the architecture, the read alternation in ``slice_if``, as described after the table.
 
 .. list-table::
    :header-rows: 1
@@ -170,6 +171,57 @@ written, and the design already answered each of them.
        passes the waiting stop.
      - ``test=workload``, measured with ``RESERVE`` at its reset value and at 15 (58.39 and
        58.19 B per cycle)
+   * - DR18
+     - Slice 2 answers after 100 cycles and holds 8 answers for sh4, while ports 0 to 3
+       stream reads to it. Both groups owe 8 or more, so group 0's reads are held, and they
+       reach ``sl2_req`` exactly every 5 cycles (0.200 reads per cycle). The specification
+       allows a wait until 4 cycles after the previous read, one read in four cycles for each
+       side. ``since_read`` restarts at 0 in the cycle of the move, so the wait ends in the
+       fifth cycle.
+     - moderate
+     - Not fixed. Restarting ``since_read`` at 1 gives 4 cycles and 0.250 reads per cycle, and
+       the testbench then passes, but the workload at ``RESERVE`` FFFF drops from 64.000 to
+       63.808 B per cycle. That change needs a new workload figure, or else the
+       specification must state 5 cycles (0.4 beats per cycle for a held side), in its
+       section on the Murphi models too.
+     - ``test=design_review``, alternation shares case (fails)
+   * - DR19
+     - The same slice, with sh4 sending one read in 10 cycles that the slice answers. Group
+       1's reads wait behind group 0's backlog in the slice, so group 1 owes 8 or more while
+       its queue in ``slice_if`` is nearly always empty. Group 0 is held and gets 0.216 reads
+       per cycle against 0.500 with group 1 idle, and the slice does 0.316 of its 0.5 sectors
+       per cycle. The hold alternates nothing here. With DR18's change it is 0.311.
+     - moderate
+     - None applied. This follows the rule as specified, which sets no target for it. A
+       variant that also needs a read from the other side in the last 8 cycles, built outside
+       the repository, frees group 0 while group 1's answers are only held (0.500), but not
+       here (0.311). The specification should state the cost for a lightly loaded group at a
+       slow slice.
+     - ``test=design_review``, alternation shares case, light phase (figure only)
+   * - DR20
+     - Group 1 owes slice 2 exactly 7 reads (answers held) while group 0 streams reads to it.
+       If the threshold were lower, group 0 would be held to one read in five cycles.
+     - none
+     - None needed. Group 0 gets the slice's 0.500 reads per cycle.
+     - ``test=design_review``, alternation shares case, 7 owed (fails with a threshold of 4)
+   * - DR21
+     - Both groups owe slice 2 twelve reads when ``rst_n`` is pulsed alone. If the counts kept
+       those reads, both would stay at 8 or more for good, and a lone port reading slice 2
+       would be held to 0.4 beats per cycle.
+     - none
+     - None needed. The counts reset with the fabric, and sh0 then reads slice 2 alone at
+       1.000 beats per cycle.
+     - ``test=design_review``, alternation reset case (fails with the counts left out of the
+       reset)
+   * - DR22
+     - Every port fills its reorder buffer at slice 2 with the answers held, so each side owes
+       256 reads, which needs the ninth bit of ``owed``. The answers are then released under
+       random ready on both slice channels with writes mixed in, and ``sl2_req_ready`` is
+       later held low for 300 cycles at 60 to 100 cycles of slice latency.
+     - none
+     - None needed. No count wraps, every read returns its data and the traffic drains.
+     - ``test=design_review``, alternation depth case (an 8-bit count fails the ``slice_if``
+       assertion on the first answer)
 
 The DR15 case cannot form on this design as it is built. A port group's pool lets writes to
 a slice two hops away use at most 0.75 of the link (0.665 measured), so the waiting stop
@@ -181,3 +233,18 @@ unknown control output. The clock-slew figure of DR12 was measured on run 05's t
 routing, at 121.3 ps against 60 ps, so DR12's fix is not met yet. The routed run of DR9 and the
 whole signoff run do not exist yet. The other cases are in the testbench, in the Murphi models,
 in the first synthesis and in the CI floorplan check.
+
+DR18 to DR22 were found from the requirements, the specification, the interface document and
+the change to ``slice_if`` and the package, with the rest of the RTL read for context. The run
+record of the change and its loss budget testbench were not read. We also worked the following
+cases through and found that they follow the specification. A lone group is never held, because
+the other side owes nothing, and in this run of the testbench the lone port still reads 1.000
+beats per cycle, with request and read latencies of 6 and 11 cycles. A hold needs an empty
+queue on the other side and ends after a fixed count of cycles, so it cannot deadlock and no
+side is held for longer than DR18's five cycles. It delays only the move into the output
+register, so the pools, the credit return, the ring slots and the reservations are unchanged
+apart from that delay. No pin changed, and the order between groups was already free. Note that
+a write is never held at the head of its queue, but a write behind a held read waits with it.
+The order within a side is kept, and the readback in DR22 checks it. The variants named under
+"Covered by" were built outside the repository to show that each passing check fails on bad
+RTL, and were not kept. The Murphi models were not run again.

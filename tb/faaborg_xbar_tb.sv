@@ -2328,6 +2328,9 @@ module faaborg_xbar_tb;
 
     review_staging();
     review_reservation_laps();
+    review_alternation_shares();
+    review_alternation_depth();
+    review_alternation_reset();
     expect_idle_status("design review");
   endtask
 
@@ -2465,6 +2468,185 @@ module faaborg_xbar_tb;
                round, target, rate[0], rate[1], rate[2], starved, wait_max);
     end
     readback("reservation laps");
+  endtask
+
+  // Read headers that slice s takes from each group in the next length cycles, and the
+  // longest interval between two reads of group 0 with no read of group 1 between them.
+  // With light_period above 0, sh4 sends one read to slice s every light_period cycles.
+  task automatic count_slice_reads(input int s, input int length, input int light_period,
+                                   output longint group_reads [2], output longint longest_gap);
+    longint last_read;
+    bit [2:0] port;
+    group_reads = '{0, 0};
+    longest_gap = 0;
+    last_read = -1;
+    for (int t = 0; t < length; t++) begin
+      @(negedge clk);
+      if (light_period > 0 && t % light_period == 0 && issue_q[4].size() == 0)
+        issue_read(4, slice_address(4, rand_range(0, 31), s));
+      if (sl_req_valid[s] === 1'b1 && sl_req_ready[s] === 1'b1 && rx_state[s] == 0 && !sl_req_flit[s][40]) begin
+        port = sl_req_flit[s][43:41];
+        group_reads[port[2]]++;
+        if (port[2]) begin
+          last_read = -1;
+        end else begin
+          if (last_read >= 0 && cycle - last_read > longest_gap) longest_gap = cycle - last_read;
+          last_read = cycle;
+        end
+      end
+    end
+  endtask
+
+  function automatic int reads_waiting(input int s, input int group);
+    int count;
+    count = 0;
+    foreach (pend_id[s][i]) if (requests[pend_id[s][i]].port / 4 == group) count++;
+    return count;
+  endfunction
+
+  // Group 0 streams reads to slice 2, whose latency is 100 cycles. Group 1 owes the slice
+  // nothing, then 7 and 8 reads whose answers the slice holds, then sends one read in ten
+  // cycles. At 8 owed reads both groups owe 8 or more, so a read of group 0 may wait for
+  // group 1 at most until 4 cycles after the previous read, which leaves group 0 at least
+  // one read in four cycles. Below 8 it never waits and gets the slice's 0.5 reads per cycle.
+  task automatic review_alternation_shares();
+    localparam int SETTLE = 600;
+    localparam int LENGTH = 1500;
+    longint reads [2];
+    longint gap;
+    real rate [4];
+    longint gaps [4];
+    int waited;
+    default_models();
+    latency_min[2] = 100;
+    latency_max[2] = 100;
+    for (int p = 0; p < 4; p++) begin
+      stream[p] = STREAM_SLICE;
+      stream_slice[p] = 2;
+    end
+    port_held[4] = 4'b0100;
+
+    for (int phase = 0; phase < 4; phase++) begin
+      // group 1 owes 0, 7, 8, then reads lightly
+      if (phase == 1 || phase == 2) begin
+        for (int k = reads_waiting(2, 1); k < 6 + phase; k++) issue_read(4, slice_address(4, 32 + k, 2));
+        waited = 0;
+        while (reads_waiting(2, 1) != 6 + phase && waited < 1000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (reads_waiting(2, 1) != 6 + phase)
+          fail($sformatf("alternation: slice 2 holds %0d reads of group 1, not %0d", reads_waiting(2, 1), 6 + phase));
+      end
+      if (phase == 3) port_held[4] = '0;
+      wait_cycles(SETTLE);
+      count_slice_reads(2, LENGTH, phase == 3 ? 10 : 0, reads, gap);
+      rate[phase] = real'(reads[0]) / real'(LENGTH);
+      gaps[phase] = gap;
+      $display("alternation phase %0d: slice 2 took %.3f reads per cycle of group 0 and %0d reads of group 1, longest wait %0d cycles",
+               phase, rate[phase], reads[1], gap);
+    end
+    stop_streams();
+    drain("alternation shares");
+
+    if (rate[0] < 0.45) fail($sformatf("alternation: group 0 alone reads slice 2 at %.3f per cycle", rate[0]));
+    if (rate[1] < 0.45) fail($sformatf("alternation: group 0 reads slice 2 at %.3f per cycle while group 1 owes 7", rate[1]));
+    if (gaps[2] > 4 || rate[2] < 0.245)
+      fail($sformatf("alternation: with both groups owing 8 or more, group 0 reads slice 2 at %.3f per cycle and waits %0d cycles after its previous read, limit 4",
+                     rate[2], gaps[2]));
+    if (gaps[3] > 4)
+      fail($sformatf("alternation: group 0 waits %0d cycles after its previous read while group 1 reads lightly, limit 4", gaps[3]));
+  endtask
+
+  // Every port of both groups fills its reorder buffer at slice 2 while the slice holds its
+  // answers, so each side owes 256 reads, the most a group can. The answers are then
+  // released under random ready on both slice channels, with writes mixed in, and later
+  // sl2_req_ready is held low for 300 cycles while both groups owe many reads.
+  task automatic review_alternation_depth();
+    int waited;
+    default_models();
+    fixed_latency(4);
+    rsp_stop[2] = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      stream[p] = STREAM_SLICE;
+      stream_slice[p] = 2;
+    end
+    waited = 0;
+    while ((reads_waiting(2, 0) < 4 * ROB_ENTRIES || reads_waiting(2, 1) < 4 * ROB_ENTRIES) && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("alternation depth: slice 2 holds %0d and %0d reads of groups 0 and 1", reads_waiting(2, 0), reads_waiting(2, 1));
+    if (reads_waiting(2, 0) != 4 * ROB_ENTRIES || reads_waiting(2, 1) != 4 * ROB_ENTRIES)
+      fail($sformatf("alternation depth: slice 2 holds %0d and %0d reads, not %0d of each group",
+                     reads_waiting(2, 0), reads_waiting(2, 1), 4 * ROB_ENTRIES));
+
+    // release under back-pressure, with writes
+    rsp_stop[2] = 1'b0;
+    req_mode[2] = READY_RANDOM;
+    req_percent[2] = 50;
+    rsp_gap_percent[2] = 30;
+    for (int p = 0; p < PORTS; p++) begin
+      write_percent[p] = 30;
+      partial_enables[p] = 1'b1;
+      rd_mode[p] = READY_RANDOM;
+      rd_percent[p] = 70;
+    end
+    wait_cycles(1000);
+
+    // a long request stall with a slow slice
+    req_mode[2] = READY_HIGH;
+    rsp_gap_percent[2] = 0;
+    latency_min[2] = 60;
+    latency_max[2] = 100;
+    wait_cycles(400);
+    req_mode[2] = READY_LOW;
+    wait_cycles(300);
+    req_mode[2] = READY_HIGH;
+    wait_cycles(500);
+    stop_streams();
+    default_models();
+    drain("alternation depth");
+    readback("alternation depth");
+  endtask
+
+  // Both groups owe slice 2 twelve reads when the fabric is reset alone. Afterwards sh0
+  // reads slice 2 by itself and must not be held by counts left from before the reset.
+  task automatic review_alternation_reset();
+    real lone;
+    default_models();
+    fixed_latency(8);
+    rsp_stop[2] = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      issue_read(0, slice_address(0, k, 2));
+      issue_read(4, slice_address(4, k, 2));
+    end
+    wait_cycles(200);
+    if (reads_waiting(2, 0) != 12 || reads_waiting(2, 1) != 12)
+      fail($sformatf("alternation reset: slice 2 holds %0d and %0d reads, not 12 of each group", reads_waiting(2, 0), reads_waiting(2, 1)));
+
+    @(negedge clk);
+    #0.21;
+    rst_n = 1'b0;
+    abandon_traffic();
+    golden = memory;
+    written.delete();
+    repeat (12) @(negedge clk);
+    default_models();
+    fixed_latency(8);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+
+    wait_cycles(10);
+    stream[0] = STREAM_SLICE;
+    stream_slice[0] = 2;
+    open_window(300, 2000);
+    wait_window_end();
+    stop_streams();
+    drain("alternation reset");
+    lone = real'(window_beats[0]) / 2000.0;
+    $display("alternation reset: sh0 alone reads slice 2 at %.3f beats per cycle after the reset", lone);
+    if (lone < 0.99) fail($sformatf("alternation reset: sh0 alone reads slice 2 at %.3f beats per cycle after the reset", lone));
   endtask
 
   task automatic test_random();
