@@ -179,12 +179,11 @@ to the architecture, the read alternation in ``slice_if``, as described after th
        side. ``since_read`` restarts at 0 in the cycle of the move, so the wait ends in the
        fifth cycle.
      - moderate
-     - Not fixed. Restarting ``since_read`` at 1 gives 4 cycles and 0.250 reads per cycle, and
-       the testbench then passes, but the workload at ``RESERVE`` FFFF drops from 64.000 to
-       63.808 B per cycle. That change needs a new workload figure, or else the
-       specification must state 5 cycles (0.4 beats per cycle for a held side), in its
-       section on the Murphi models too.
-     - ``test=design_review``, alternation shares case (fails)
+     - ``since_read`` restarts at 1, so the wait ends on the fourth cycle as specified and a
+       held side gets 0.250 reads per cycle. The workload's goal figure (``RESERVE`` at its
+       reset value) is unchanged, and its second pass at FFFF reads 63.808 B per cycle
+       instead of 64.000.
+     - ``test=design_review``, alternation shares case (failed before the fix)
    * - DR19
      - The same slice, with sh4 sending one read in 10 cycles that the slice answers. Group
        1's reads wait behind group 0's backlog in the slice, so group 1 owes 8 or more while
@@ -195,7 +194,7 @@ to the architecture, the read alternation in ``slice_if``, as described after th
      - None applied. This follows the rule as specified, which sets no target for it. A
        variant that also needs a read from the other side in the last 8 cycles, built outside
        the repository, frees group 0 while group 1's answers are only held (0.500), but not
-       here (0.311). The specification should state the cost for a lightly loaded group at a
+       here (0.311). The specification now states the cost for a lightly loaded group at a
        slow slice.
      - ``test=design_review``, alternation shares case, light phase (figure only)
    * - DR20
@@ -241,7 +240,7 @@ cases through and found that they follow the specification. A lone group is neve
 the other side owes nothing, and in this run of the testbench the lone port still reads 1.000
 beats per cycle, with request and read latencies of 6 and 11 cycles. A hold needs an empty
 queue on the other side and ends after a fixed count of cycles, so it cannot deadlock and no
-side is held for longer than DR18's five cycles. It delays only the move into the output
+side is held for longer than four cycles after DR18's fix (five before it). It delays only the move into the output
 register, so the pools, the credit return, the ring slots and the reservations are unchanged
 apart from that delay. No pin changed, and the order between groups was already free. Note that
 a write is never held at the head of its queue, but a write behind a held read waits with it.

@@ -491,7 +491,14 @@ ends the wait at once, and so does the fourth cycle, so every side still gets at
 in four cycles, its half of the slice. A write is never held, and a side whose group owes the
 slice fewer than 8 reads never makes the other side wait. For example, port 0 streaming reads
 to slice 2 alone is never held, whatever the slice's latency, because group 1 owes slice 2
-nothing.
+nothing. A write behind a held read in the same queue waits with it.
+
+The rule has a cost when a slow slice is shared unevenly (design review DR19). A group that
+sends a read only every 10 cycles still comes to owe 8 or more reads while its reads queue
+behind the other group's backlog in the slice, so the busy group is held to about one read in
+four cycles whenever the light group's queue is empty. With a slice latency of 100 cycles the
+busy group then reads 0.216 reads per cycle, against 0.5 with the light group idle. No target
+covers this case.
 
 Response beats from ``sl{s}_rsp`` are registered in an input register and pushed into the
 response queue of the ring side that leads to the group of the tag's port. Each queue holds

@@ -307,8 +307,8 @@ module slice_if
   // beat per cycle. While both port groups owe at least 8 reads here, a read from the side
   // that sent the last one waits for a read from the other side, up to ALTERNATION_WAIT
   // cycles after the last read, so that the answers keep alternating between the sides.
-  // The wait still leaves each side its half of the slice, and a group that sends little
-  // or nothing here never holds the other one up.
+  // Counting from 1 ends the wait on the fourth cycle, which leaves each side its half of
+  // the slice. A group that owes fewer than 8 reads here never holds the other one up.
   logic [1:0][8:0] owed;
   logic [1:0] read_answered;
   logic last_read_side;
@@ -350,7 +350,7 @@ module slice_if
     end else begin
       if (read_sent) begin
         last_read_side <= serve;
-        since_read <= 3'd0;
+        since_read <= 3'd1;
       end else if (since_read != 3'(ALTERNATION_WAIT)) begin
         since_read <= since_read + 3'd1;
       end
