@@ -180,6 +180,7 @@ def off_trunk_guides(net, tech, gcell):
     low = level(tech, TRUNK_LAYERS[0])
     high = level(tech, TRUNK_LAYERS[-1])
     pins = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+    pins = [(pin.xMin(), pin.yMin(), pin.xMax(), pin.yMax()) for pin in pins]
     stubs = 0
     other = 0
     largest = 0
@@ -189,7 +190,10 @@ def off_trunk_guides(net, tech, gcell):
             continue
         box = guide.getBox()
         length = max(box.dx(), box.dy())
-        if routing < low and length <= gcell and any(box.intersects(pin) for pin in pins):
+        bounds = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        at_pin = any(bounds[0] <= pin[2] and pin[0] <= bounds[2] and bounds[1] <= pin[3] and pin[1] <= bounds[3]
+                     for pin in pins)
+        if routing < low and length <= gcell and at_pin:
             stubs += length
         else:
             other += length
