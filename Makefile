@@ -318,9 +318,13 @@ clock-guides:
 # a trunk net with a long M4 guide must be refused
 clock-guides-refuse:
 	@mkdir -p $(LAYOUT_CASES)
-	$(LAYOUT_PYTHON) tests/cases/trunk_guide_detour.py --grt $(GRT_ODB) --out $(LAYOUT_CASES)/trunk_guide_detour.odb
-	$(LAYOUT_PYTHON) scripts/clock_wires.py --guides $(LAYOUT_CASES)/trunk_guide_detour.odb > $(LAYOUT_CASES)/trunk_guide_detour.txt; test $$? -eq 1
+	$(LAYOUT_PYTHON) tests/cases/trunk_guide_detour.py --grt $(GRT_ODB) --out $(LAYOUT_CASES)/trunk_guide_detour.odb \
+	  | tee $(LAYOUT_CASES)/trunk_guide_detour.net
+	$(LAYOUT_PYTHON) scripts/clock_wires.py --guides --worst 100000 $(LAYOUT_CASES)/trunk_guide_detour.odb \
+	  > $(LAYOUT_CASES)/trunk_guide_detour.txt; test $$? -eq 1
 	grep "^FAIL trunk guides on M6 and M7" $(LAYOUT_CASES)/trunk_guide_detour.txt
+	grep "^     $$(sed -n 's/^trunk_guide_detour: 30 um M4 guide on \([^ ]*\) .*/\1/p' $(LAYOUT_CASES)/trunk_guide_detour.net): " \
+	  $(LAYOUT_CASES)/trunk_guide_detour.txt
 
 reserved-tracks:
 	$(LAYOUT_PYTHON) scripts/reserved_tracks.py $(ROUTED_ODB) $(if $(ABSTRACT_LEF),--lef $(ABSTRACT_LEF))

@@ -36,7 +36,7 @@ box = guides[0].getBox()
 die = block.getDieArea()
 length = 30 * dbu
 x_low = min(box.xMin(), die.xMax() - length)
-odb.dbGuide_create(net, m4, odb.Rect(x_low, box.yMin(), x_low + length, box.yMax()), False)
+odb.dbGuide_create(net, m4, m4, odb.Rect(x_low, box.yMin(), x_low + length, box.yMax()), False)
 
 pathlib.Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
 odb.write_db(db, arguments.out)
