@@ -497,8 +497,8 @@ The rule has a cost when a slow slice is shared unevenly (design review DR19). A
 sends a read only every 10 cycles still comes to owe 8 or more reads while its reads queue
 behind the other group's backlog in the slice, so the busy group is held to about one read in
 four cycles whenever the light group's queue is empty. With a slice latency of 100 cycles the
-busy group then reads 0.216 reads per cycle, against 0.5 with the light group idle. No target
-covers this case.
+busy group then sends 0.311 reads per cycle, against 0.5 with the light group idle
+(``test=design_review``, RTL of 31688c7). No target covers this case.
 
 Response beats from ``sl{s}_rsp`` are registered in an input register and pushed into the
 response queue of the ring side that leads to the group of the tag's port. Each queue holds
