@@ -153,3 +153,13 @@ runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make
      - 0 router violations after 7 iterations; ``signoff`` drc not ended
      - 1,170 new or changed instances, 787 of them new; slew pins 661 to 3
      - ``r12_eco_final.rst``
+   * - 14
+     - 6ffa902 (``r14_bandwidth.rst``: 6ffa902 to 31688c7)
+     - global route, flow ffaca1f
+     - +10.0 (global-route parasitics, after repair; -126.1 before)
+     - 0.000
+     - +10.1 ps (global-route parasitics)
+     - none, 26.27% of resources
+     - not run
+     - die 79,196 um2 at 46.09%; 216,705 instances, 38,130 hold buffers
+     - ``r14_rebuild.rst``, ``r14_bandwidth.rst``
