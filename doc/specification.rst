@@ -1105,7 +1105,29 @@ the same die as run 04:
      - 77,951
 
 A later RTL change needs a reason from a report, a review finding or a failing test, and is
-listed with that reason in the run records.
+listed with that reason in the run records. The outline stays as above through every such
+change, and ``flow/floorplan.py`` keeps it.
+
+Three changes came after the first freeze (1818264), and the RTL of 31688c7 is the frozen RTL
+from then on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 6ffa902
+     - A ``reset_stage`` per unit and pin group (`Resets`_)
+     - Run 12 read -37.1 ps at ``SS_aged`` on 155 endpoints from the fabric synchronizer
+       across the die into slice 1's clock-gate enables
+   * - 08f6cb5
+     - Read alternation in ``slice_if``
+     - The bench's all-port read read 58.39 B per cycle against 64, and its loss budget
+       (run 14) put the empty entry-link slots on the slice answering one group in a row
+   * - 31688c7
+     - The alternation wait ends on the fourth cycle
+     - Design review DR18
 
 Clocks, resets and modes
 ------------------------

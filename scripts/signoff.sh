@@ -7,6 +7,8 @@ routed=build/flow/results/asap7/faaborg_xbar/base/6_final.odb
 source scripts/steps.sh
 
 step views make views
+step views_check make views-check
+step views_refuses make views-refuses
 step signoff signoff run signoff/faaborg_xbar.toml --out build/signoff/full
 step clock_wires make clock-wires ROUTED_ODB=$routed
 step reserved_tracks make reserved-tracks ROUTED_ODB=$routed ABSTRACT_LEF=build/views/faaborg_xbar.lef
@@ -16,5 +18,7 @@ step reset_xcheck make reset-xcheck
 step layout_checks_refuse make layout-checks-refuse ROUTED_ODB=$routed ABSTRACT_LEF=build/views/faaborg_xbar.lef
 step scan_shift_refuses make scan-shift-refuses SCAN_ODB=$routed
 step reset_xcheck_refuses make reset-xcheck-refuses
+step clock_guides make clock-guides
+step clock_guides_refuse make clock-guides-refuse
 
 steps_summary

@@ -7,59 +7,53 @@ level, `faaborg_xbar`, in ASAP7 at 1066.7 MHz (937.5 ps) on aged slow-corner lib
 
 ![Routed layout of run 10: the committed flow of 0d4a0e6 from synthesis to GDS](runs/r10_final.png)
 
-**Status: not signed off.** The RTL is frozen (see below). Run 10 is the committed flow of
-0d4a0e6 from synthesis to GDS (record `runs/r10_rebuild.rst`). Its clock-tree stage repairs
-the scan-enable and test-mode trees, reads every clock net against 50 ps, and repairs to slew,
-setup and hold margins, with a hold-only pass at its end. Global route has no overflow, and the
-detailed route ends with no violation after eight iterations.
+**Status: not signed off.** The last whole `signoff` run is run 10's (flow 0d4a0e6, RTL of
+1818264), which ended **SIGNOFF FAIL**: 25 groups passed, `record` failed, and `slack` (setup
+-5.8 ps on one endpoint at `SS_aged`), `electrical` (661 slew pins at `SS_aged`) and `goals` were
+open (output in `runs/r10_signoff_whole.txt`, record `runs/r10_rebuild.rst`). Run 12's ECO on
+that layout made setup worse (-37.1 ps on 155 endpoints, `runs/r12_eco_final.rst`), through the
+one fabric reset synchronizer that drove the whole die.
 
-The whole `signoff` run on run 10 ends **SIGNOFF FAIL**: 25 groups pass, `record` fails because
-`runs/signoff.csv` has never been written, and `slack`, `electrical` and `goals` are open with
-their rows in `signoff/pending` (output in `runs/r10_signoff_whole.txt`). `runs/signoff.csv` has
-since been written by `signoff run --record` on the same layout, in runs of the bench, size,
-power, slack, placement and routing groups (18 figures); the figures of the constraint audits
-are not in it yet. It passes the function
-checks on the routed netlist (equiv, rtl, gatesim), LVS, DRC on 166 of 828 windows, routing,
-power, IR (2.46% on VDD), the clocks group (clock slew 46.3 ps at TT, port skew 24.6 ps) and the
-constraint audits. Routed and extracted, setup misses by 5.8 ps on one endpoint at `SS_aged` (a
-shader-port input through the address hash), and hold is met at every corner in both modes
-(+1.3 ps at FF). Slew is over the limit on 661 pins at `SS_aged` and about 40 at TT and FF. At
-`SS_aged`, 402 of the 661 are flop clock pins, every one of them driven by an `ICGx4` gate copy,
-and the project's own report reads the clock slew there at 66.4 ps against 60.
+Since then the RTL has changed three times, each for a reported reason, and is frozen again at
+31688c7 (see the specification, section "RTL freeze"). Each unit now takes the fabric reset
+through a one-flop `reset_stage` of its own, so every reset path is local. `slice_if` keeps the
+reads of the two port groups alternating at a shared slice, which brought the bench's all-port
+read from 58.39 to 63.998 B per cycle and the least port from 0.456 to 0.500 beat per cycle
+(loss budget and three attempts in `runs/r14_bandwidth.rst`). A fresh review of that change found
+that a held read waited one cycle longer than specified (design review DR18), which 31688c7
+fixes. The function checks of `signoff` (lock, design, bench, coverage) pass on 31688c7.
 
-An ECO stage on the routed database (`make eco`, `flow/eco.tcl`) now feeds the final stage.
-Run 12 (record `runs/r12_eco_final.rst`) ran it on run 10's routed database at flow d224d87:
-clock-gate steps, design repair with the project's barred cells, buffers at weak drivers, setup
-and hold repair, then every signal wire rerouted (0 router violations after 7 iterations). On
-`signoff`'s extraction of the final database, slew pins at `SS_aged` fell from 661 to 3 and
-hold stayed met at every corner (+1.5 ps at FF), but setup in func at `SS_aged` fell to
--37.1 ps on 155 endpoints (TNS -2.593 ns): the repair judged its new repeaters on the fabric
-reset distribution by wire load models, and the routed wire makes the paths into slice 1's
-clock-gate enables late. Only the slack, electrical and part of the layout groups ran on run 12;
-the whole `signoff` run, the `record` check and the project's layout checks have not. Run 12's
-results were lost with its machine before they were committed, so its picture is not in
-`runs/`; the picture above is run 10's.
+Run 14 rebuilt 6ffa902 to global route with the new clock-tree and global-route steps
+(`runs/r14_rebuild.rst`, picture `runs/r14_grt.png`). Clock gates are sized for their load when
+the tree is built (worst gated clock slew 45.2 ps at placement estimates), clock nets are kept
+from repair, and slew, setup and hold are repaired again on global-route parasitics, which left
+setup at +10.0 ps and hold at +10.1 ps there, from -126.1 ps at the enables of the gate copies.
+Its trunk guides still leave 164.7 um below M6 on 4 of 701 nets. Run 14 was not routed, because
+its RTL was superseded. A rebuild of 31688c7 (run 15) has started and has no results in this
+commit. The ECO stage is still run 12's, which reroutes every signal wire; an incremental
+version was tried on a small design only.
 
-**RTL freeze.** The RTL is frozen at the commit that declares it in this README and in the
-specification (section "RTL freeze"). The outline follows from its synthesized area with every
-flop at its scan flop's area: die 355.968 by 222.480 um (79,196 um2), core 353.808 by 220.320 um,
-1.6:1 at 46.00% starting utilization. A later RTL change needs a reason from a report, a review
-finding or a failing test.
+**RTL freeze.** The RTL is frozen at 31688c7. The outline was fixed at the first freeze and
+stays: die 355.968 by 222.480 um (79,196 um2), core 353.808 by 220.320 um, 1.6:1 at 46.09%
+starting utilization with the frozen RTL. A later RTL change needs a reason from a report, a
+review finding or a failing test.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lone port reading | 1.0 beat per cycle | 1.0 | bench `test=lone_read`, CI of 3e07fcf |
-| all ports reading, total | 64 B per cycle | 58.39 (open) | bench `test=workload`, CI of 3e07fcf |
-| all ports reading, least port | 0.5 beat per cycle | 0.456 (open) | bench `test=workload`, CI of 3e07fcf |
-| request latency, no contention | at most 9 cycles | 6 | bench `test=latency`, CI of 3e07fcf |
-| read latency, no contention | at most 13 cycles | 11 | bench `test=latency`, CI of 3e07fcf |
-| lone port writing | reported | 0.75 flits per cycle | bench `test=lone_write`, CI of 3e07fcf |
-| synthesized cells | about 50,000 planned, 150,000 logic cells at most | 149,718, of which 134,234 logic (buffers and ties aside), 38,374 flops | flow synthesis, run 04, 6b75e3c |
-| synthesized cells, frozen RTL | as above | 149,320, 38,374 flops | flow synthesis of the RTL of 1818264 |
+| lone port reading | 1.0 beat per cycle | 1.0 | `test=lone_read`, bench of 31688c7 (`signoff run --only lock,design,bench,coverage,mutants`) |
+| all ports reading, total | 64 B per cycle | 63.998 (open by one beat of 32,000; 58.39 before the alternation) | `test=workload`, bench of 31688c7 (`signoff run --only lock,design,bench,coverage,mutants`) |
+| all ports reading, least port | 0.5 beat per cycle | 0.500 (0.456 before the alternation) | `test=workload`, bench of 31688c7 (`signoff run --only lock,design,bench,coverage,mutants`) |
+| request latency, no contention | at most 9 cycles | 6 | `test=latency`, bench of 31688c7 (`signoff run --only lock,design,bench,coverage,mutants`) |
+| read latency, no contention | at most 13 cycles | 11 | `test=latency`, bench of 31688c7 (`signoff run --only lock,design,bench,coverage,mutants`) |
+| lone port writing | reported | 0.75 flits per cycle | `test=lone_write`, bench of 31688c7 (`signoff run --only lock,design,bench,coverage,mutants`) |
+| synthesized cells | about 150,000 planned (corrected from 50,000 at first synthesis), the size check allows half as much again | 151,383 cells, 38,415 flops (6ffa902); 151,577 and 38,503 with the alternation (08e918e) | flow synthesis, run 14 (`make unit-cells`; 08e918e by `make synth` in its branch) |
+| instances after global route | reported | 216,705, of which 38,130 hold buffers (17.6%) and 8,828 taps | run 14, flow ffaca1f |
 | placed setup WNS at `SS_aged`, func | within 47 ps of met at placement | -3.5 ps after repair (TNS -0.09 ns), -66.3 ps before | run 04, 6b75e3c |
 | placed setup WNS, frozen RTL | within 47 ps of met at placement | -3.3 ps after repair (TNS -9.8 ps), -71.5 ps before | CI of 033e6f6 |
+| setup and hold at global-route parasitics, after repair | met | setup +10.0 ps (-126.1 ps before, at gate-copy enables), hold +10.1 ps; 490 slew violations repaired | run 14, flow ffaca1f |
+| clock trunk below M6 in the global route | none beyond pin access | 164.7 um of guides on 4 of 701 trunk nets (open) | run 14, `make clock-guides` |
 | setup after the clock tree, `SS_aged`, func | met | +2.09 ps at placement parasitics; -28.3 ps at global-route parasitics (285 endpoints, a probe) | run 10, flow 0d4a0e6 |
 | hold after the clock tree | met | +14.89 ps at placement parasitics, +5.94 ps at global-route parasitics, 20,819 hold buffers | run 10, flow 0d4a0e6 |
 | routed setup and hold, extracted, both modes | met | setup -29.2 ps at `SS_aged` in func (148 endpoints, TNS -0.970 ns, open); hold -9.0 ps at FF (97 endpoints) and -2.8 ps at `SS_aged` (1), both modes (open); TT and shift-mode setup met | run 09, flow 362ec43, `signoff` (slack) |
@@ -124,15 +118,17 @@ and inside the SRAM keep-outs. `CI_THREADS` (8 when unset) sets the flow's threa
 each `signoff` run.
 
 `make signoff` builds everything from a clean checkout to GDS and the hand-off views (GDS,
-abstract LEF, Liberty for `SS_aged` and FF written one corner a session, netlist, SPEF and SDC in
-`build/views/`), runs the whole `signoff` command and then the project's own checks, each of which
-is also shown refusing a bad input:
+abstract LEF, Liberty and SPEF for `SS_aged`, TT and FF written one corner a session, netlist, SDC
+and the clock-wire report in `build/views/`, checked by `make views-check` and shown refusing a
+bad input by `make views-refuses`), runs the whole `signoff` command and then the project's own
+checks, each of which is also shown refusing a bad input:
 
 | check | script | what it looks at |
 |---|---|---|
 | scan shift | `scripts/scan_shift.py` | all 16 chains traced in the routed netlist and shifted in Icarus |
 | reset | `scripts/reset_xcheck.sh` | no unknown control output after either reset (Icarus, four-state) |
-| clock wires | `scripts/clock_wires.py` | clock wire by layer; no trunk wire below M6 beyond pin-access stubs |
+| clock wires | `scripts/clock_wires.py` | clock wire by layer; no trunk wire below M6 beyond pin-access stubs; with `--guides`, the same on the global route's guides before detailed routing |
+| timing models | `scripts/check_timing_model.py` | each corner's Liberty model against the block's own timing on its port arcs |
 | reserved tracks | `scripts/reserved_tracks.py` | no routed shape or abstract obstruction on a reserved M7 track |
 | implementation | `scripts/implementation_report.py` | utilization, SLVT share, clock latency and skew, clock slew at `SS_aged` |
 
@@ -148,7 +144,7 @@ is also shown refusing a bad input:
 | `flow/` | OpenROAD-flow-scripts configuration, floorplan generator, power grid and scan scripts |
 | `scripts/` | library grade, cell counts, floorplan check, CI steps |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and the integration notes |
 | `runs/` | run table, run records and layout pictures |
 
 `make place` builds from the RTL to the placed database under `build/`. Stages rerun when the
