@@ -73,8 +73,8 @@ review finding or a failing test.
 | static IR drop | 3% per rail | VDD 2.46% (17.3 mV), VSS 2.43% (17.0 mV) at the workload's power, fed at the M9 pins | run 10, flow 0d4a0e6, whole `signoff` run (ir) |
 | power | reported | 113.8 mW at TT on `test=workload` | run 10, flow 0d4a0e6, whole `signoff` run (power) |
 | die | 1.6:1 at 46% starting utilization | 355.968 by 222.480 um, 46.00% (frozen RTL) | `flow/floorplan.py` on the synthesis of 1818264 |
-| mutants | 26 of 30, 14 of 20 in control | 49 caught, 5 proved equal, 1 survivor (mutant 95, see `runs/r10_rebuild.rst`) | CI of 3e07fcf on a clean clone |
-| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | CI of 3e07fcf |
+| mutants | 26 of 30, 14 of 20 in control | 100% of all, 95% in control; one survivor, mutant 95 (`ring_stop`'s far mark inverted at stop 1), which swaps the roles of two identical half-sector registers and is equal at the pins; mutant 26 set aside by the tool's rule | `signoff run --only ...,mutants` on 31688c7 |
+| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | `signoff run --only ...,coverage` on 31688c7 |
 | protocol models | no error | both pass | `make model`, 2240d77 |
 
 Closed so far: the function checks of `signoff` (lock, design, bench, coverage, mutants), the
