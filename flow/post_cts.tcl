@@ -335,11 +335,16 @@ estimate_parasitics -placement
 # Routed and extracted, run 09 came out worse than these placement estimates: 403 further pins
 # over 120 ps (up to about 220 ps), setup 29 ps short on the reset path into the clock-gate
 # enables where this repair had left -0.03 ps, and hold 9 ps short at FF on SRAM write data
-# where it had left the 5 ps margin. This stage therefore repairs slew to 20% under the limit,
-# setup to 10 ps and hold to 15 ps of margin. Placement keeps the flow's defaults.
+# where it had left the 5 ps margin. This stage therefore repairs slew to 20% under the limit
+# and setup to 10 ps of margin. Placement keeps the flow's defaults.
+# Hold is repaired to 10 ps here and again to 10 ps on global-route parasitics. At 15 ps, run 14
+# put 38,130 hold buffers in, 21,127 of them on scan links, where a flop's QN at FF (30 ps)
+# meets the next SI's hold time, the 10 ps hold uncertainty and the margin almost exactly. Its
+# global route then found only 14 endpoints under 10 ps, and in run 10 the worst hold fell from
+# +5.94 ps at global-route parasitics to +1.3 ps routed and extracted.
 set ::env(SLEW_MARGIN) 20
 set ::env(SETUP_SLACK_MARGIN) 10
-set ::env(HOLD_SLACK_MARGIN) 15
+set ::env(HOLD_SLACK_MARGIN) 10
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
