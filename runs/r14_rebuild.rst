@@ -65,9 +65,16 @@ database by their class (a chain of hold buffers counted by the pin at its end):
 
 The repair's own log counts 16,810 and 1,947 buffers in its two passes (18,757), against
 16,025 and 4,794 (20,819) in run 10. The log's count and the database's differ by a factor of
-two, and this was not traced. The scan class is the largest: at FF a chain link from one flop's
-``QN`` to the next flop's ``SI`` is short, and the 15 ps margin asks for a buffer on most
-links. Instances after the tree: 215,863.
+two, and this was not traced. The scan class is the largest. A hold report at FF on the tree's database (placement
+parasitics) shows why. A chain link from one flop's ``QN`` (30 ps at FF) to the next flop's
+``SI`` meets the hold time (5 ps), the 10 ps hold uncertainty and the 15 ps margin almost
+exactly, so even a link inside one leaf group asks for a buffer. Where a link crosses from a
+free-running leaf to a flop behind a gate copy, the capture clock arrives later still: on
+``g_port[5].u_port_ingress/used[2]`` to ``g_port[6].u_port_rob/g_stage[2].data[1]/SI`` the
+launch clock reaches its flop at 289.5 ps and the capture clock at 368.2 ps, and two hold
+buffers sit on the link. Since the global route found only 14 endpoints under its 10 ps margin
+after this repair, the tree stage now repairs hold to 10 ps as well (e961806), which run 15
+will measure. Instances after the tree: 215,863.
 
 At the end of the stage, on placement parasitics: setup +7.72 ps, hold +14.92 ps.
 
