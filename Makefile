@@ -9,7 +9,7 @@ STAMPS := $(BUILD)/stamps
 OUT := $(BUILD)/$(DESIGN)
 RTL := rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: all grade synth floorplan global-place place cts grt route eco final unit-cells check-floorplan picture early clean FORCE
+.PHONY: all grade synth floorplan global-place ci-global-place place cts grt route eco final unit-cells check-floorplan picture early clean FORCE
 all: place
 
 # A stage reruns when the content of its inputs changes: each .sum file is rewritten only when
@@ -17,6 +17,7 @@ all: place
 define content_stamp
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
+	$(if $(2),@echo "$(2)" >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -70,7 +71,7 @@ $(OUT)/floorplan.odb: $(STAMPS)/floorplan.sum
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
 
 # global placement, scan stitching
-# CI stops here. The two targets run the sub-steps of ORFS's do-place in its order.
+# The two targets run the sub-steps of ORFS's do-place in its order.
 GLOBAL_PLACE_SCRIPTS := flow/post_global_place.tcl flow/scan.tcl
 
 global-place: $(OUT)/global_placed.odb
@@ -82,9 +83,28 @@ $(OUT)/global_placed.odb: $(STAMPS)/global_place.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(ORFS_RESULTS)/3_3_place_gp.odb $@
 
+# CI's global placement
+# CI places without timing or routability driving, which takes minutes instead of about 23 at
+# 4 threads, because its checks read the constraints, floorplan, pins and chains and no slack.
+# It runs in its own flow variant and database, so place and every later stage never read it.
+CI_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/ci
+CI_PLACE_SETTINGS := FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
+ci-global-place: $(OUT)/ci_global_placed.odb
+
+$(STAMPS)/ci_global_place.sum: $(OUT)/floorplan.odb FORCE
+	$(call content_stamp,$(OUT)/floorplan.odb $(GLOBAL_PLACE_SCRIPTS) flow/config.mk,$(CI_PLACE_SETTINGS))
+
+$(OUT)/ci_global_placed.odb: $(STAMPS)/ci_global_place.sum
+	@mkdir -p $(CI_RESULTS)
+	cp $(OUT)/floorplan.odb $(CI_RESULTS)/2_floorplan.odb
+	cp $(ORFS_RESULTS)/2_floorplan.sdc $(CI_RESULTS)/2_floorplan.sdc
+	$(ORFS) $(CI_PLACE_SETTINGS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(CI_RESULTS)/3_3_place_gp.odb $@
+
 # CI's checks read a legal copy, because global placement leaves cells off the rows and inside
-# the SRAM keep-outs. The copy feeds no later stage.
-$(OUT)/global_legal.odb: $(OUT)/global_placed.odb scripts/legalize.tcl
+# the SRAM keep-outs.
+$(OUT)/ci_global_legal.odb: $(OUT)/ci_global_placed.odb scripts/legalize.tcl
 	ODB=$< OUT=$@ openroad -no_splash -threads 1 -exit scripts/legalize.tcl
 
 # design repair, detailed placement, setup repair
@@ -250,7 +270,7 @@ unit-cells: $(OUT)/synth.v
 	python3 scripts/unit_cells.py --netlist $< \
 	  --lef $(SC_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef | tee $(OUT)/unit_cells.txt
 
-# CI gives its legal copy of the global placement
+# CI gives the legal copy of its own global placement
 CHECK_ODB ?= $(OUT)/placed.odb
 
 check-floorplan: $(CHECK_ODB)

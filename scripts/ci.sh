@@ -7,7 +7,7 @@ source scripts/steps.sh
 
 # Threads of the flow and jobs of the function checks, which run side by side
 threads=${CI_THREADS:-8}
-legal=build/faaborg_xbar/global_legal.odb
+legal=build/faaborg_xbar/ci_global_legal.odb
 
 # a bad input must be refused by the floorplan check, for its pin
 refuses_moved_pin() {
@@ -31,10 +31,10 @@ step grade make grade
 step_background function signoff run signoff/faaborg_xbar.toml --only lock,design,bench,coverage,mutants -j $threads --out build/signoff/ci_function
 step model make model-test
 
-# flow through global placement, made legal for the checks of its database
+# flow through CI's own global placement, made legal for the checks of its database
 # When the flow fails, the checks count as failed without a run, because make would start the flow again.
 ready=false
-if step place make global-place NUM_CORES=$threads && step legalize make $legal; then
+if step place make ci-global-place NUM_CORES=$threads && step legalize make $legal; then
   ready=true
 fi
 

@@ -116,12 +116,16 @@ CI runs `.ci/run`, which calls this command:
     make ci
 
 It runs the function checks of `signoff` (lock, design, bench, coverage, mutants) beside the flow
-through global placement (`make global-place`), the reference model's self-test, `signoff run
---early` on the global-placed database and the floorplan check, which must also refuse a database
-with a pin moved to the wrong edge. Both checks read the global placement made legal by a plain
-detailed placement (`scripts/legalize.tcl`), because global placement leaves cells off the rows
-and inside the SRAM keep-outs. `CI_THREADS` (8 when unset) sets the flow's threads and the jobs of
-each `signoff` run.
+through CI's own global placement (`make ci-global-place`), the reference model's self-test,
+`signoff run --early` on that placement and the floorplan check, which must also refuse a database
+with a pin moved to the wrong edge. Both checks read the placement made legal by a plain detailed
+placement (`scripts/legalize.tcl`), because global placement leaves cells off the rows and inside
+the SRAM keep-outs. CI places without timing or routability driving, which saves about 20 minutes
+and loses no check, because its checks read the constraints, taps, floorplan, pins and scan chains
+and never a slack or congestion figure. That placement has its own flow variant, database and stamp
+(`build/faaborg_xbar/ci_global_placed.odb`), so `make place` and every later stage still run the
+full global placement. `CI_THREADS` (8 when unset) sets the flow's threads and the jobs of each
+`signoff` run.
 
 `make signoff` builds everything from a clean checkout to GDS and the hand-off views (GDS,
 abstract LEF, Liberty for `SS_aged` and FF written one corner a session, netlist, SPEF and SDC in
