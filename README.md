@@ -97,9 +97,8 @@ and the run records `runs/r10_rebuild.rst`, `runs/r11_eco.rst` and `runs/r12_eco
 every check of runs 10 to 12. On run 12's final database (the ECO's result) only the slack and
 electrical groups (both open) and size, structure, placement, crossings, equiv, rtl, gatesim and
 grid (passed) have run. The `record` check failed in the whole run, which came before `runs/signoff.csv` was written; it
-has not been run against that file. CI takes about 42 to 52 minutes against its 20-minute aim
-(51 min 41 s for efd2363 and 45 min 32 s for 149ed1b on clean clones, beside `signoff` runs), most
-of it in placement.
+has not been run against that file. CI took 20 min 9 s at 4 threads on a clean clone of 525fa50, beside other flow and
+`signoff` runs, against its 20-minute aim.
 
 ## Tools
 
