@@ -91,9 +91,8 @@ and the run records `runs/r10_rebuild.rst`, `runs/r11_eco.rst` and `runs/r12_eco
 every check of runs 10 to 12. On run 12's final database (the ECO's result) only the slack and
 electrical groups (both open) and size, structure, placement, crossings, equiv, rtl, gatesim and
 grid (passed) have run. The `record` check failed in the whole run, which came before `runs/signoff.csv` was written; it
-has not been run against that file. CI takes about 42 to 52 minutes against its 20-minute aim
-(51 min 41 s for efd2363 and 45 min 32 s for 149ed1b on clean clones, beside `signoff` runs), most
-of it in placement.
+has not been run against that file. CI took 20 min 9 s at 4 threads on a clean clone of 525fa50, beside other flow and
+`signoff` runs, against its 20-minute aim.
 
 ## Tools
 
@@ -110,12 +109,16 @@ CI runs `.ci/run`, which calls this command:
     make ci
 
 It runs the function checks of `signoff` (lock, design, bench, coverage, mutants) beside the flow
-through global placement (`make global-place`), the reference model's self-test, `signoff run
---early` on the global-placed database and the floorplan check, which must also refuse a database
-with a pin moved to the wrong edge. Both checks read the global placement made legal by a plain
-detailed placement (`scripts/legalize.tcl`), because global placement leaves cells off the rows
-and inside the SRAM keep-outs. `CI_THREADS` (8 when unset) sets the flow's threads and the jobs of
-each `signoff` run.
+through CI's own global placement (`make ci-global-place`), the reference model's self-test,
+`signoff run --early` on that placement and the floorplan check, which must also refuse a database
+with a pin moved to the wrong edge. Both checks read the placement made legal by a plain detailed
+placement (`scripts/legalize.tcl`), because global placement leaves cells off the rows and inside
+the SRAM keep-outs. CI places without timing or routability driving, which saves about 20 minutes
+and loses no check, because its checks read the constraints, taps, floorplan, pins and scan chains
+and never a slack or congestion figure. That placement has its own flow variant, database and stamp
+(`build/faaborg_xbar/ci_global_placed.odb`), so `make place` and every later stage still run the
+full global placement. `CI_THREADS` (8 when unset) sets the flow's threads and the jobs of each
+`signoff` run.
 
 `make signoff` builds everything from a clean checkout to GDS and the hand-off views (GDS,
 abstract LEF, Liberty and SPEF for `SS_aged`, TT and FF written one corner a session, netlist, SDC
