@@ -7,8 +7,8 @@ on its south edge to four memory-channel slices on its north edge. It is one fla
 ``reg_clk`` at 200 MHz. Signals use M1 to M7 and power uses M8 and M9. Every third M7 track is
 left to the top level. What the pins do is specified in the document *Faaborg-XBAR interface*.
 
-Release 1.0 is taken from the final database of the rebuild of 6ffa902. That rebuild had not
-reached its final database when these notes were written, so the figures below come from earlier
+Release 1.0 is taken from the final database of the rebuild of the frozen RTL of 31688c7. That
+rebuild had not reached its final database when these notes were written, so the figures below come from earlier
 runs, named with each figure. Run 10 is the last run that went through the whole sign-off. Every
 figure marked *(release run)* will be replaced by the figure of the release run. The block is not
 signed off, and the open items are listed at the end.
@@ -422,7 +422,8 @@ Open items
      - ``signoff`` ran the deck on 166 of 828 windows
      - run 10 *(release run)*
    * - All-port read throughput
-     - 58.39 B per cycle against 64, 0.456 beats per port against 0.5
-     - run 10, testbench ``test=workload``
+     - 63.998 B per cycle against 64 (one beat of 32,000 in the window), 0.500 beats on the
+       least port against 0.5
+     - testbench ``test=workload`` on 31688c7
 
 Flat timing of the block inside a top was not run.
