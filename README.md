@@ -77,22 +77,18 @@ review finding or a failing test.
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | `signoff run --only ...,coverage` on 31688c7 |
 | protocol models | no error | both pass | `make model`, 2240d77 |
 
-Closed so far: the function checks of `signoff` (lock, design, bench, coverage, mutants), the
-reference model's self-test, the floorplan check and its refusal of a moved pin, `signoff run
---early` on the placed and clock-tree databases, global routing without overflow and detailed
-routing without violations. On run 10's routed layout (flow of 0d4a0e6), in the whole `signoff`
-run: size, design, structure, bench, coverage, mutants, equiv, rtl, gatesim, grid, macros,
-crossings, placement, lvs, power, drc (166 of 828 windows), parasitics, corners, exceptions,
-constrained, clocks, sdc, ir and routing. With the project's own scripts on the same layout: the
-scan shift simulation through all 16 chains, the reserved-track check on routed wires and on the
-abstract, the SLVT share and each own check's refusal of its bad input; the four-state reset
-simulation on the RTL. Open items stand in `signoff/pending`, with their figures and causes,
-and the run records `runs/r10_rebuild.rst`, `runs/r11_eco.rst` and `runs/r12_eco_final.rst` list
-every check of runs 10 to 12. On run 12's final database (the ECO's result) only the slack and
-electrical groups (both open) and size, structure, placement, crossings, equiv, rtl, gatesim and
-grid (passed) have run. The `record` check failed in the whole run, which came before `runs/signoff.csv` was written; it
-has not been run against that file. CI took 20 min 9 s at 4 threads on a clean clone of 525fa50, beside other flow and
-`signoff` runs, against its 20-minute aim.
+Closed so far: the function checks of `signoff` (lock, design, bench, coverage, mutants) on the
+frozen RTL of 31688c7, the reference model's self-test, the floorplan check and its refusal of a
+moved pin, and `signoff run --early` on CI's placement. On run 10's routed layout (RTL of
+1818264, flow of 0d4a0e6), in the whole `signoff` run: size, design, structure, bench, coverage,
+mutants, equiv, rtl, gatesim, grid, macros, crossings, placement, lvs, power, drc (166 of 828
+windows), parasitics, corners, exceptions, constrained, clocks, sdc, ir and routing, and with the
+project's own scripts the scan shift through all 16 chains, the reserved-track check and the SLVT
+share. None of these layout results has been repeated on the frozen RTL of 31688c7, whose rebuild
+(run 15) had reached the clock-tree stage at this commit. The `record` check has not passed yet.
+Open items stand in `signoff/pending` with their figures and causes, and the run records in
+`runs/` list every check of each run. CI took 20 min 9 s at 4 threads on a clean clone of
+525fa50, beside other flow and `signoff` runs.
 
 ## Tools
 
