@@ -73,7 +73,7 @@ review finding or a failing test.
 | static IR drop | 3% per rail | VDD 2.46% (17.3 mV), VSS 2.43% (17.0 mV) at the workload's power, fed at the M9 pins | run 10, flow 0d4a0e6, whole `signoff` run (ir) |
 | power | reported | 113.8 mW at TT on `test=workload` | run 10, flow 0d4a0e6, whole `signoff` run (power) |
 | die | 1.6:1 at 46% starting utilization | 355.968 by 222.480 um, 46.00% (frozen RTL) | `flow/floorplan.py` on the synthesis of 1818264 |
-| mutants | 26 of 30, 14 of 20 in control | 100% of all, 95% in control; one survivor, mutant 95 (`ring_stop`'s far mark inverted at stop 1), which swaps the roles of two identical half-sector registers and is equal at the pins; mutant 26 set aside by the tool's rule | `signoff run --only ...,mutants` on 31688c7 |
+| mutants | 26 of 30, 14 of 20 in control | 100% of all, 95% in control; one survivor, mutant 95 (`ring_stop`'s far mark inverted at stop 1), which swaps the roles of two identical half-sector registers and is equal at the pins; mutant 26 (a bit of `local_xbar`'s round-robin pick at P1) was set aside by the tool's rule in one run and survived in the clean-clone CI run of 2e0ec2b, where the bars still pass | `signoff run --only ...,mutants` on 31688c7 |
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | `signoff run --only ...,coverage` on 31688c7 |
 | protocol models | no error | both pass | `make model`, 2240d77 |
 
@@ -87,8 +87,8 @@ project's own scripts the scan shift through all 16 chains, the reserved-track c
 share. None of these layout results has been repeated on the frozen RTL of 31688c7, whose rebuild
 (run 15) had reached the clock-tree stage at this commit. The `record` check has not passed yet.
 Open items stand in `signoff/pending` with their figures and causes, and the run records in
-`runs/` list every check of each run. CI took 20 min 9 s at 4 threads on a clean clone of
-525fa50, beside other flow and `signoff` runs.
+`runs/` list every check of each run. CI took 22 min 13 s on a clean clone of 2e0ec2b at its
+default 8 threads, beside a clock-tree run at 8 threads (20 min 9 s at 4 threads for 525fa50).
 
 ## Tools
 
