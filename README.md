@@ -21,7 +21,7 @@ reads of the two port groups alternating at a shared slice, which brought the be
 read from 58.39 to 63.998 B per cycle and the least port from 0.456 to 0.500 beat per cycle
 (loss budget and three attempts in `runs/r14_bandwidth.rst`). A fresh review of that change found
 that a held read waited one cycle longer than specified (design review DR18), which 31688c7
-fixes. The function checks of `signoff` (lock, design, bench, coverage) pass on 31688c7.
+fixes. The function checks of `signoff` (lock, design, bench, coverage, mutants) pass on 31688c7.
 
 Run 14 rebuilt 6ffa902 to global route with the new clock-tree and global-route steps
 (`runs/r14_rebuild.rst`, picture `runs/r14_grt.png`). Clock gates are sized for their load when
@@ -34,8 +34,8 @@ commit. The ECO stage is still run 12's, which reroutes every signal wire; an in
 version was tried on a small design only.
 
 **RTL freeze.** The RTL is frozen at 31688c7. The outline was fixed at the first freeze and
-stays: die 355.968 by 222.480 um (79,196 um2), core 353.808 by 220.320 um, 1.6:1 at 46.09%
-starting utilization with the frozen RTL. A later RTL change needs a reason from a report, a
+stays: die 355.968 by 222.480 um (79,196 um2), core 353.808 by 220.320 um, 1.6:1 at 46.20%
+starting utilization with the frozen RTL (run 15). A later RTL change needs a reason from a report, a
 review finding or a failing test.
 
 ## Targets and measured results
