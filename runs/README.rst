@@ -163,3 +163,13 @@ runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make
      - not run
      - die 79,196 um2 at 46.09%; 216,705 instances, 38,130 hold buffers
      - ``r14_rebuild.rst``, ``r14_bandwidth.rst``
+   * - 15
+     - 31688c7 (frozen), flow e961806
+     - clock tree; global route running at this record
+     - -5.99 (placed, ideal clocks); +9.06 after the tree (placement parasitics)
+     - 
+     - +10.00 ps after the tree (placement parasitics)
+     - not read
+     - not run
+     - die 79,196 um2 at 46.20%; 196,075 instances, 17,833 hold buffers
+     - ``r15_rebuild.rst``

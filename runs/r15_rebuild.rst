@@ -1,0 +1,63 @@
+Run 15: rebuild of the frozen RTL of 31688c7
+=============================================
+
+Run 15 rebuilds the frozen RTL of 31688c7 from committed files, with the flow of e961806 from the
+clock tree on (the placement scripts are those of 31688c7, unchanged in e961806). It ran at 8
+threads in a checkout of its own. At this record it has passed the clock-tree stage and is in
+global routing, so its layout results beyond the tree are not here.
+
+Synthesis gives 151,831 cells, against 151,383 for 6ffa902 (run 14). The floorplan keeps the
+frozen die at 46.20% starting utilization. Placement took 40 min and ended 5.99 ps short with
+ideal clocks, on paths from a port's ``entry_slice`` through the crossbar's arbitration into
+another port's ``sh_req_ready`` and into inject data registers, the same class as run 14's worst
+placed path. The clock-tree stage took 46 min.
+
+The one change from run 14's clock-tree stage is the hold margin, 10 ps in place of 15. The
+hold buffers fell by more than half, most of them on scan links:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 14 (15 ps)
+     - Run 15 (10 ps)
+   * - Hold endpoints found by the combined repair
+     - 27,323
+     - 9,340
+   * - Hold buffers in the database
+     - 38,130
+     - 17,833
+   * - Chains ending at scan inputs
+     - 20,083 (counted at the top level only)
+     - 3,321
+   * - Chains ending at data pins
+     - 5,020 (top level only)
+     - 8,816
+   * - Chains ending at SRAM inputs
+     - not counted
+     - 508
+   * - Instances after the tree
+     - 215,863
+     - 196,075
+   * - Setup and hold at the end of the stage (placement parasitics)
+     - +7.72 ps, +14.92 ps
+     - +9.06 ps, +10.00 ps
+
+Run 14's class counts in the table come from the stage's own log line, which missed buffers with
+hierarchical names (fixed in 43f0f7a). Read from run 14's database, the scan class held 21,127 of
+its 38,130 buffers. The routed hold of run 15 at FF will show whether 10 ps is enough; run 14's
+global route found only 14 endpoints under 10 ps after the 15 ps repair.
+
+The tree stage stepped 1,467 gate copies up (worst gated clock slew 45.2 ps at placement
+estimates), kept 5,215 clock nets from repair, and put the trunk rule on 713 nets. One register
+tree net stays over the 50 ps target of the clock-slew pass::
+
+    post_cts:     67.0 ps  clknet_5_12__leaf_clk_regs  clkbuf_5_12__f_clk_regs BUFx16f_ASAP7_75t_L  leaf 0  loads 3
+    post_cts: 1 clock nets over 50 ps after 14 upsized drivers and 8 repeaters
+
+Its driver is already the largest buffer, and it has fewer than two loads beyond 40 um, so the
+pass does not split it. It is a trunk net, so it is judged against 60 ps at ``SS_aged`` only once
+routed and extracted.
+
+Not run yet: global routing (started at 22:47), detailed routing, the ECO, the final stage and
+every ``signoff`` group on the layout.

@@ -29,8 +29,8 @@ the tree is built (worst gated clock slew 45.2 ps at placement estimates), clock
 from repair, and slew, setup and hold are repaired again on global-route parasitics, which left
 setup at +10.0 ps and hold at +10.1 ps there, from -126.1 ps at the enables of the gate copies.
 Its trunk guides still leave 164.7 um below M6 on 4 of 701 nets. Run 14 was not routed, because
-its RTL was superseded. A rebuild of 31688c7 (run 15) has started and has no results in this
-commit. The ECO stage is still run 12's, which reroutes every signal wire; an incremental
+its RTL was superseded. The rebuild of 31688c7 (run 15, `runs/r15_rebuild.rst`) has passed the clock
+tree, where hold repaired to 10 ps instead of 15 took 17,833 hold buffers instead of 38,130. The ECO stage is still run 12's, which reroutes every signal wire; an incremental
 version was tried on a small design only.
 
 **RTL freeze.** The RTL is frozen at 31688c7. The outline was fixed at the first freeze and
@@ -50,6 +50,7 @@ review finding or a failing test.
 | lone port writing | reported | 0.75 flits per cycle | `test=lone_write`, bench of 31688c7 (`signoff run --only lock,design,bench,coverage,mutants`) |
 | synthesized cells | about 150,000 planned (corrected from 50,000 at first synthesis), the size check allows half as much again | 151,383 cells, 38,415 flops (6ffa902); 151,577 and 38,503 with the alternation (08e918e) | flow synthesis, run 14 (`make unit-cells`; 08e918e by `make synth` in its branch) |
 | instances after global route | reported | 216,705, of which 38,130 hold buffers (17.6%) and 8,828 taps | run 14, flow ffaca1f |
+| instances after the clock tree, frozen RTL | reported | 196,075, of which 17,833 hold buffers (9.1%); 151,831 synthesized cells | run 15, 31688c7, flow e961806 |
 | placed setup WNS at `SS_aged`, func | within 47 ps of met at placement | -3.5 ps after repair (TNS -0.09 ns), -66.3 ps before | run 04, 6b75e3c |
 | placed setup WNS, frozen RTL | within 47 ps of met at placement | -3.3 ps after repair (TNS -9.8 ps), -71.5 ps before | CI of 033e6f6 |
 | setup and hold at global-route parasitics, after repair | met | setup +10.0 ps (-126.1 ps before, at gate-copy enables), hold +10.1 ps; 490 slew violations repaired | run 14, flow ffaca1f |
