@@ -3,8 +3,8 @@ Run 15: rebuild of the frozen RTL of 31688c7
 
 Run 15 rebuilds the frozen RTL of 31688c7 from committed files, with the flow of e961806 from the
 clock tree on (the placement scripts are those of 31688c7, unchanged in e961806). It ran at 8
-threads in a checkout of its own. At this record it has passed the clock-tree stage and is in
-global routing, so its layout results beyond the tree are not here.
+threads in a checkout of its own. At this record it was in the hold repair of its global-route
+stage.
 
 Synthesis gives 151,831 cells, against 151,383 for 6ffa902 (run 14). The floorplan keeps the
 frozen die at 46.20% starting utilization. Placement took 40 min and ended 5.99 ps short with
@@ -59,5 +59,16 @@ Its driver is already the largest buffer, and it has fewer than two loads beyond
 pass does not split it. It is a trunk net, so it is judged against 60 ps at ``SS_aged`` only once
 routed and extracted.
 
-Not run yet: global routing (started at 22:47), detailed routing, the ECO, the final stage and
-every ``signoff`` group on the layout.
+Global routing ended without overflow at 26.11% of the resources (pin access 25 min, routing
+6 min). Repair on its parasitics then read::
+
+    repair_design -verbose -slew_margin 20
+    [INFO RSZ-0038] Inserted 769 buffers in 422 nets.
+    [INFO RSZ-0094] Found 549 endpoints with setup violations.
+        final | ... |   10.176 | ... | g_stop\[4\].g_slice.u_slice_if/owed\[8\]$_SDFF_PN0_/D
+    [INFO RSZ-0046] Found 505 endpoints with hold violations.
+
+So setup reached its 10 ps margin here as in run 14, and 505 endpoints sit under the 10 ps hold
+margin on global-route parasitics (run 14: 14 after its 15 ps repair at the tree). The hold
+repair of those endpoints was still running when this record was written, so its result, the
+guide check of the trunk and everything after global routing are not here.
