@@ -165,10 +165,10 @@ runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make
      - ``r14_rebuild.rst``, ``r14_bandwidth.rst``
    * - 15
      - 31688c7 (frozen), flow e961806
-     - global route, in its hold repair at this record
+     - global route
      - -5.99 (placed, ideal clocks); +9.06 after the tree (placement parasitics); +10.18 after repair at global-route parasitics
      - 
-     - +10.00 ps after the tree (placement parasitics); 505 endpoints under 10 ps at global-route parasitics before their repair
+     - +10.00 ps after the tree (placement parasitics); +10.00 ps at global-route parasitics after 484 more hold buffers
      - none, 26.11% of resources
      - not run
      - die 79,196 um2 at 46.20%; 196,075 instances, 17,833 hold buffers

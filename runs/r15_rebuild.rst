@@ -3,8 +3,7 @@ Run 15: rebuild of the frozen RTL of 31688c7
 
 Run 15 rebuilds the frozen RTL of 31688c7 from committed files, with the flow of e961806 from the
 clock tree on (the placement scripts are those of 31688c7, unchanged in e961806). It ran at 8
-threads in a checkout of its own. At this record it was in the hold repair of its global-route
-stage.
+threads in a checkout of its own. At this record it had passed global routing.
 
 Synthesis gives 151,831 cells, against 151,383 for 6ffa902 (run 14). The floorplan keeps the
 frozen die at 46.20% starting utilization. Placement took 40 min and ended 5.99 ps short with
@@ -68,7 +67,17 @@ Global routing ended without overflow at 26.11% of the resources (pin access 25 
         final | ... |   10.176 | ... | g_stop\[4\].g_slice.u_slice_if/owed\[8\]$_SDFF_PN0_/D
     [INFO RSZ-0046] Found 505 endpoints with hold violations.
 
-So setup reached its 10 ps margin here as in run 14, and 505 endpoints sit under the 10 ps hold
-margin on global-route parasitics (run 14: 14 after its 15 ps repair at the tree). The hold
-repair of those endpoints was still running when this record was written, so its result, the
-guide check of the trunk and everything after global routing are not here.
+    [INFO RSZ-0032] Inserted 484 hold buffers.
+        final | ... |  10.004 | ... | g_port[6].u_port_rob/g_stage[3].data[29]$_DFF_P_/SI
+
+So setup reached its 10 ps margin here as in run 14, and the 505 endpoints under the 10 ps hold
+margin on global-route parasitics (run 14: 14 after its 15 ps repair at the tree) took 484 hold
+buffers, which leaves about 18,300 in all. The stage took 68 min. The guide check of the trunk
+passes on this global route (``make clock-guides``)::
+
+    ok   guided trunk nets: 713 of 713 have guides
+    ok   trunk guides on M6 and M7: 7468.1 um of lower-layer guides in single gcells at the nets' pins (gcell 0.57 um), 0.0 um elsewhere on 0 nets
+
+Run 14's four nets with long lower-layer guides have no counterpart here, so the cause there
+was not found and may come back. Detailed routing, the ECO, the final stage and every
+``signoff`` group on the layout have not run.

@@ -29,8 +29,10 @@ the tree is built (worst gated clock slew 45.2 ps at placement estimates), clock
 from repair, and slew, setup and hold are repaired again on global-route parasitics, which left
 setup at +10.0 ps and hold at +10.1 ps there, from -126.1 ps at the enables of the gate copies.
 Its trunk guides still leave 164.7 um below M6 on 4 of 701 nets. Run 14 was not routed, because
-its RTL was superseded. The rebuild of 31688c7 (run 15, `runs/r15_rebuild.rst`) has passed the clock
-tree, where hold repaired to 10 ps instead of 15 took 17,833 hold buffers instead of 38,130. The ECO stage is still run 12's, which reroutes every signal wire; an incremental
+its RTL was superseded. The rebuild of 31688c7 (run 15, `runs/r15_rebuild.rst`) has passed global
+routing: hold repaired to 10 ps instead of 15 took about 18,300 hold buffers instead of 38,130,
+setup and hold reach +10.2 and +10.0 ps at global-route parasitics, and its trunk guides keep to
+M6 and M7 beyond pin access. It has not been routed in detail. The ECO stage is still run 12's, which reroutes every signal wire; an incremental
 version was tried on a small design only.
 
 **RTL freeze.** The RTL is frozen at 31688c7. The outline was fixed at the first freeze and
