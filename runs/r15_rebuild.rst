@@ -78,6 +78,8 @@ passes on this global route (``make clock-guides``)::
     ok   guided trunk nets: 713 of 713 have guides
     ok   trunk guides on M6 and M7: 7468.1 um of lower-layer guides in single gcells at the nets' pins (gcell 0.57 um), 0.0 um elsewhere on 0 nets
 
+The layout picture of the globally routed database is ``r15_grt.png`` (``make picture``).
+
 Run 14's four nets with long lower-layer guides have no counterpart here, so the cause there
 was not found and may come back. Detailed routing, the ECO, the final stage and every
 ``signoff`` group on the layout have not run.

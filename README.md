@@ -32,7 +32,7 @@ Its trunk guides still leave 164.7 um below M6 on 4 of 701 nets. Run 14 was not 
 its RTL was superseded. The rebuild of 31688c7 (run 15, `runs/r15_rebuild.rst`) has passed global
 routing: hold repaired to 10 ps instead of 15 took about 18,300 hold buffers instead of 38,130,
 setup and hold reach +10.2 and +10.0 ps at global-route parasitics, and its trunk guides keep to
-M6 and M7 beyond pin access. It has not been routed in detail. The ECO stage is still run 12's, which reroutes every signal wire; an incremental
+M6 and M7 beyond pin access. It has not been routed in detail (picture `runs/r15_grt.png`). The ECO stage is still run 12's, which reroutes every signal wire; an incremental
 version was tried on a small design only.
 
 **RTL freeze.** The RTL is frozen at 31688c7. The outline was fixed at the first freeze and
