@@ -156,19 +156,26 @@ $(OUT)/routed.odb: $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $@
 
-# ECO on the routed database: extraction, clock-gate steps, slew, setup and hold repair,
-# global route of the touched nets, detailed route, fillers (flow/eco.tcl). It starts from the
-# routed database each time, and the final stage takes its result.
+# ECO on the routed database (flow/eco.tcl): extraction; where setup, hold or slew is missed,
+# clock-gate steps, slew, setup and hold repair, global and detailed route of the touched nets
+# only, fillers, extraction again; a second round in a new session when misses remain. It
+# starts from the routed database each time, and the final stage takes its result.
 eco: $(OUT)/eco.odb
 
 $(STAMPS)/eco.sum: $(OUT)/routed.odb FORCE
-	$(call content_stamp,$(OUT)/routed.odb flow/eco.tcl flow/config.mk flow/backend.mk)
+	$(call content_stamp,$(OUT)/routed.odb flow/eco.tcl flow/eco_extract.tcl flow/config.mk flow/backend.mk)
+
+ECO_LOGS := $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
 
 $(OUT)/eco.odb: $(STAMPS)/eco.sum
 	cp $(OUT)/routed.odb $(ORFS_RESULTS)/5_route.odb
-	rm -f $(ORFS_RESULTS)/5_4_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	grep -q "^eco: .* finished" $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/5_4_eco.log
+	rm -f $(ORFS_RESULTS)/5_4_eco.odb $(ORFS_RESULTS)/5_4_eco_in.odb $(ECO_LOGS)/5_4_eco_2.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUND=1
+	grep -q "^eco: .* round 1: finished" $(ECO_LOGS)/5_4_eco.log
+	if grep -q "^eco: .* round 1: misses remain" $(ECO_LOGS)/5_4_eco.log; then \
+	  mv $(ORFS_RESULTS)/5_4_eco.odb $(ORFS_RESULTS)/5_4_eco_in.odb && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2 ECO_ROUND=2 && \
+	  grep -q "^eco: .* round 2: finished" $(ECO_LOGS)/5_4_eco_2.log; fi
 	cp $(ORFS_RESULTS)/5_4_eco.odb $@
 
 # metal fill, final report, netlist, SPEF and GDS

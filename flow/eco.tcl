@@ -3,18 +3,22 @@
 # routing (5_route.odb, with fillers) and the final stage, which then reads this stage's result
 # as 5_route.odb.
 #
-# A round: extract the routed wires, step up clock gates whose flop clock pins slew over the
-# limit, repair slew, setup and hold on the extracted parasitics, legalize only the new and
-# changed cells, route the touched nets globally, then route every net in detail again from
-# the global routes (see below), repair antennas, place fillers again. The routed and extracted timing
-# of run 10 left one setup endpoint 5.8 ps short at SS_aged, 259 data pins and 402 flop clock
-# pins over the slew limit; a global-route probe on run 10 closed its worst class with 89 cells
-# resized. The repair below works on OpenRCX parasitics of the platform's rules, one extraction
-# for both corners of the flow.
+# The causes of the misses are fixed upstream, and this stage mends the few that are left. It
+# extracts the routed wires and reads setup, hold and slew; with none missed it writes the
+# routed database unchanged. Otherwise a round steps up clock gates whose flops slew over the
+# limit, repairs slew, setup and hold, legalizes only the new and changed cells, and routes only
+# the nets whose pins changed, keeping every other wire. It then extracts again and reads setup,
+# hold and slew. Repair judges a net that it has just made without parasitics (EST-0027), which
+# in run 12 turned -5.8 ps into -37.1 ps once routed, so a round that leaves misses on its own
+# extraction is followed by another, in which those nets carry extracted wire.
+# One round runs in one session: in a second round in the same session, design repair stopped
+# with RSZ-0074 (a net's tree from the first round's global routes), so the Makefile runs the
+# stage again on this round's result (ECO_ROUND 2, from 5_4_eco_in.odb) when this one ends
+# with misses on its own extraction.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design [expr {$round == 1 ? "5_route.odb" : "5_4_eco_in.odb"}] 5_route.sdc
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set_propagated_clock [all_clocks]
 # The cells that every stage of the flow bars (the platform's list and the project's, as the
 # Makefile passes them). On run 10 without this line, design repair took HB1xp67 delay cells
@@ -26,19 +30,25 @@ proc eco_log {text} {
   puts "eco: [clock format [clock seconds] -format %H:%M:%S] $text"
 }
 
-# The platform gives its via resistances only to the timer's estimates (setRC.tcl); OpenRCX
-# reads them from the technology, where they are zero. The same values go there, in ohms.
-set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-dict for {layer ohms} $cut_ohms {
-  [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
+# Extraction runs in an openroad process of its own (flow/eco_extract.tcl) on a copy of the
+# database, and this session reads its SPEF. On the platform's gcd, extract_parasitics in the
+# session that then routes made detailed_route stop with DRT-0206 (pins of untouched nets not
+# reached) after rerouting a single net whose wire had been removed; without the extraction
+# the same reroute ended clean.
+set ::eco_extract_script [file join [file dirname [file normalize [info script]]] eco_extract.tcl]
 proc extract {tag} {
+  set odb [file join $::env(RESULTS_DIR) 5_4_eco_$tag.odb]
   set spef [file join $::env(RESULTS_DIR) 5_4_eco_$tag.spef]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  write_db $odb
+  set ::env(ECO_EXTRACT_ODB) $odb
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+    $::eco_extract_script >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    error "eco: extraction ($tag) wrote no SPEF"
+  }
   read_spef $spef
-  file delete -force $spef
+  file delete -force $odb $spef
   eco_log "extracted ($tag)"
 }
 
@@ -48,18 +58,11 @@ proc report_state {label} {
     hold WNS [format %.2f [sta::worst_slack -min]] ps, slew violations [sta::max_slew_violation_count]"
 }
 
-eco_log "start, [llength [$block getInsts]] instances"
-extract before
-report_state "before"
-
-# snapshot: master and location of every instance
-set before_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc violation_count {} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  return [expr {($setup < 0.0) + ($hold < 0.0) + [sta::max_slew_violation_count]}]
 }
-
-remove_fillers
-global_route -start_incremental
 
 # clock gates
 # Run 10's routed extraction read the flop clock pins behind ICGx4 gate copies of up to 16
@@ -78,39 +81,6 @@ proc worst_load_slew {net} {
   }
   return $worst
 }
-set gates_stepped 0
-for {set round 1} {$round <= 3} {incr round} {
-  set stepped 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(ICGx[0-9p]+(?:DC)?)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
-      continue
-    }
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL" || [worst_load_slew $net] <= 55.0} {
-      continue
-    }
-    set index [lsearch -exact $::gate_steps $size]
-    if {$index < 0 || $index == [llength $::gate_steps] - 1} {
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster "[lindex $::gate_steps $index+1]_ASAP7_75t_$flavour"]
-    incr stepped
-  }
-  eco_log "clock gates: round $round stepped $stepped"
-  incr gates_stepped $stepped
-  if {!$stepped} {
-    break
-  }
-}
-report_state "after $gates_stepped clock-gate steps"
-
-# slew, capacitance and fanout with the test enables free, as in the clock-tree stage, then
-# setup and hold under the functional case analysis
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-report_state "after design repair"
 
 # long routed wires that design repair leaves over the slew limit
 # repair_design judges the nets that it changes without parasitics (EST-0027: wire load
@@ -131,133 +101,180 @@ proc slew_violators {} {
   }
   return $pins
 }
-# The nets are gathered first, since a buffer moves its driver's pin onto a new net.
-set weak_nets [dict create]
-foreach entry [slew_violators] {
-  lassign $entry pin limit slew
-  set slash [string last / $pin]
-  regsub -all {([][])} [string range $pin 0 $slash-1] {\\\1} inst_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $inst_name"
-  }
-  set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
-  if {$limit < 100.0 || [$net getSigType] eq "CLOCK"} {
-    eco_log "left: clock-network pin $pin at $slew ps (limit $limit ps)"
-    continue
-  }
-  if {![dict exists $weak_nets [$net getName]]} {
-    dict set weak_nets [$net getName] [list $net $pin $slew]
-  }
-}
-set dbu [$block getDbUnitsPerMicron]
-set buffered 0
-dict for {name entry} $weak_nets {
-  lassign $entry net pin slew
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+
+# the pins over their slew limit on data nets, by net, with the pin and slew that put each there
+proc weak_nets {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach entry [slew_violators] {
+    lassign $entry pin limit slew
+    set slash [string last / $pin]
+    regsub -all {([][])} [string range $pin 0 $slash-1] {\\\1} inst_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name"
+    }
+    set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+    if {$limit < 100.0 || [$net getSigType] eq "CLOCK"} {
+      eco_log "left: clock-network pin $pin at $slew ps (limit $limit ps)"
+      continue
+    }
+    if {![dict exists $nets [$net getName]]} {
+      dict set nets [$net getName] [list $net $pin $slew]
     }
   }
-  if {$driver eq ""} {
-    eco_log "left: $pin at $slew ps, net $name has no cell driver"
-    continue
-  }
-  lassign [$driver getLocation] x y
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_slew_buf -net_name eco_slew_net
-  incr buffered
-  eco_log "buffered $name ($pin at $slew ps, driver [[$driver getMaster] getName])"
+  return $nets
 }
-report_state "after $buffered buffers at weak drivers"
-repair_timing -setup -setup_margin 10 -repair_tns 100
-report_state "after setup repair"
-repair_timing -hold -hold_margin 5 -setup_margin 0 -repair_tns 100
-report_state "after hold repair"
-# the pins still over their slew limit, by name, for the run record
-report_check_types -max_slew -violators -digits 1
 
-# legalize new and changed cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_insts $name]} {
-    continue
-  }
-  lassign [dict get $before_insts $name] master location
-  if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# new, resized and moved instances, for the log; the incremental global route follows them
-# itself, and the detailed route below takes every net
-set changed 0
-set new_insts 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_insts $name]} {
-    incr changed
-    incr new_insts
-  } elseif {[dict get $before_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    incr changed
-  }
-}
-eco_log "$changed new or changed instances ($new_insts new)"
-
-# The detailed router of this OpenROAD reroutes every net even where wires stand. On run 10,
-# with only the touched nets' wires removed, its first iteration reported 2,488,287 violations
-# at 30% and 38 GB, against 10,823 at the same point of the stage's own route, and it was
-# stopped. Every signal wire is therefore removed, and the router starts from the global
-# routes as the route stage does.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-eco_log "$destroyed wires removed"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-eco_log "global route done"
-
+set dbu [$block getDbUnitsPerMicron]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 30 -verbose 1]
-detailed_route {*}$route_args
-eco_log "detailed route done"
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
+eco_log "round $round: start, [llength [$block getInsts]] instances"
+extract before$round
+report_state "round $round: before"
+if {![violation_count]} {
+  eco_log "round $round: no setup, hold or slew miss on the extracted routed wires: no repair"
 }
 
-filler_placement $::env(FILL_CELLS)
+if {[violation_count]} {
+  # master and location of every instance
+  set before_insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  remove_fillers
+  global_route -start_incremental
+
+  # clock gates
+  set gates_stepped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICGx[0-9p]+(?:DC)?)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || [worst_load_slew $net] <= 55.0} {
+      continue
+    }
+    set index [lsearch -exact $::gate_steps $size]
+    if {$index < 0 || $index == [llength $::gate_steps] - 1} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster "[lindex $::gate_steps $index+1]_ASAP7_75t_$flavour"]
+    incr gates_stepped
+  }
+  report_state "round $round: after $gates_stepped clock-gate steps"
+
+  # slew, capacitance and fanout with the test enables free, as in the clock-tree stage
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  report_state "round $round: after design repair"
+
+  # A BUFx12f at the driver of each data net still over the limit takes its loads. The nets
+  # are gathered first, since a buffer moves its driver's pin onto a new net.
+  set buffered 0
+  dict for {name entry} [weak_nets] {
+    lassign $entry net pin slew
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      eco_log "left: $pin at $slew ps, net $name has no cell driver"
+      continue
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco${round}_slew_buf -net_name eco${round}_slew_net
+    incr buffered
+    eco_log "buffered $name ($pin at $slew ps, driver [[$driver getMaster] getName])"
+  }
+  report_state "round $round: after $buffered buffers at weak drivers"
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  report_state "round $round: after setup repair"
+  repair_timing -hold -hold_margin 5 -setup_margin 0 -repair_tns 100
+  report_state "round $round: after hold repair"
+
+  # legalize new and changed cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} {
+      continue
+    }
+    lassign [dict get $before_insts $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # Only the nets on new, resized or moved cells lose their wires. The router keeps every
+  # other net's wire and reroutes a neighbour only where it must.
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name]
+        && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  eco_log "round $round: $changed new or changed instances, [dict size $touched] nets rerouted"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  # With nothing changed, the router is not run: each run of it takes minutes per 10,000 cells
+  # however small the change.
+  if {$changed} {
+    detailed_route {*}$route_args
+  }
+  set antenna_rounds 0
+  while {$changed && [check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets after round $round"
+  }
+  filler_placement $::env(FILL_CELLS)
+  eco_log "round $round: routed after $antenna_rounds antenna rounds"
+
+  extract after$round
+  report_state "round $round: routed and extracted"
+  report_check_types -max_slew -violators -digits 1
+  report_worst_slack -max
+  report_worst_slack -min
+  if {[violation_count]} {
+    eco_log "round $round: misses remain"
+  }
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 check_placement
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-eco_log "written 5_4_eco.odb after $antenna_rounds antenna rounds"
-
-extract after
-report_state "after"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-eco_log "finished"
+eco_log "round $round: written 5_4_eco.odb"
+eco_log "round $round: finished"
