@@ -201,6 +201,19 @@ def off_trunk_guides(net, tech, gcell):
     return stubs, other, largest
 
 
+# stub total over the nets, and each net with length off the trunk layers, worst first
+def trunk_faults(nets, measure):
+    stub_total = 0
+    faults = []
+    for net in nets:
+        stubs, other, largest = measure(net)
+        stub_total += stubs
+        if other:
+            faults.append((other, largest, net.getName()))
+    faults.sort(reverse=True)
+    return stub_total, faults
+
+
 # the global route's guides of the trunk nets, before detailed routing
 def check_guides(block, tech, dbu, nets, worst):
     trunk = [net for net, port, leaf in nets.values() if not leaf]
@@ -215,14 +228,7 @@ def check_guides(block, tech, dbu, nets, worst):
     columns = grid.getGridX()
     rows = grid.getGridY()
     gcell = max(columns[1] - columns[0], rows[1] - rows[0])
-    stub_total = 0
-    faults = []
-    for net in trunk:
-        stubs, other, largest = off_trunk_guides(net, tech, gcell)
-        stub_total += stubs
-        if other:
-            faults.append((other, largest, net.getName()))
-    faults.sort(reverse=True)
+    stub_total, faults = trunk_faults(trunk, lambda net: off_trunk_guides(net, tech, gcell))
     report(not faults, f"trunk guides on {' and '.join(TRUNK_LAYERS)}",
            f"{stub_total / dbu:.1f} um of lower-layer guides in single gcells at the nets' pins "
            f"(gcell {gcell / dbu:.2f} um), "
@@ -278,16 +284,8 @@ def main():
            + (f", not {', '.join(unrouted[:3])}" if unrouted else ""))
 
     # trunk below M6
-    stub_total = 0
-    faults = []
-    for net, port, leaf in nets.values():
-        if leaf or net.getWire() is None:
-            continue
-        stubs, other, largest = off_trunk_layers(net, tech, dbu)
-        stub_total += stubs
-        if other:
-            faults.append((other, largest, net.getName()))
-    faults.sort(reverse=True)
+    routed = [net for net, port, leaf in nets.values() if not leaf and net.getWire() is not None]
+    stub_total, faults = trunk_faults(routed, lambda net: off_trunk_layers(net, tech, dbu))
     report(not faults, f"trunk on {' and '.join(TRUNK_LAYERS)}",
            f"{stub_total / dbu:.1f} um in pin-access stubs (groups of at most {STUB_UM:g} um at a pin), "
            f"{sum(fault[0] for fault in faults) / dbu:.1f} um elsewhere on {len(faults)} nets")
