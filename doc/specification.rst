@@ -306,9 +306,9 @@ Ejection
 ~~~~~~~~
 
 A stop ejects every valid slot that does not carry the pass mark. The mark was set by the
-upstream stop from the slot's destination, so this is ejection by destination, decided one
-stop early, and the stop itself decodes no destination and never looks at a slot's position in
-its packet. By the routes, slice stops receive only request flits and port stops only response
+upstream stop from the slot's destination. This is ejection by destination, decided one stop
+early. The stop itself decodes no destination and does not look at a slot's position in its
+packet. By the routes, slice stops receive only request flits and port stops only response
 beats. Every stop asserts the kind and the destination of the slots it ejects.
 
 The far mark tells the receiving unit which of its two sources on that side sent the slot. At a
@@ -326,14 +326,16 @@ Port credits
 
 ``port_ingress`` counts the flits it has in flight to each slice. A packet may leave when that
 count plus its flits (1 for a read, 3 for a write) is at most the port's limit for the slice.
-The limit is the ``CREDIT_LIMIT`` field clamped to the range 3 to ``SLICE_QUEUE_DEPTH`` (8) in
-hardware. A limit of 0, 1 or 2 therefore cannot leave a write waiting forever, and anything above
-8 acts as 8. The count grows by the packet's flits in the cycle after its header is taken, from a register
+The limit is the ``CREDIT_LIMIT`` field, clamped in hardware to the range 3 to
+``SLICE_QUEUE_DEPTH`` (8). A limit of 0, 1 or 2 therefore cannot leave a write waiting forever,
+and anything above 8 acts as 8.
+
+The count grows by the packet's flits in the cycle after its header is taken, from a register
 that holds the take, and falls by one for each returned credit. Whether the next packet fits is
-registered too. Both keep the crossbar's late take signal away from the sums. The port offers
-no header in the cycle after a take, which costs nothing at a request-queue depth of one,
-because the queue is empty in that cycle anyway, and the ROB tag and ROB count are booked the
-same way.
+registered too. Both registers keep the crossbar's late take signal away from the sums. The
+port offers no header in the cycle after a take. That costs nothing at a request-queue depth of
+one, because the queue is empty in that cycle anyway. The ROB tag and the ROB count are booked
+the same way.
 
 Group pools
 ~~~~~~~~~~~
@@ -352,13 +354,12 @@ Credit return
 ``slice_if`` returns a credit when it moves a request flit from its queue into its output
 register, which it does for at most one flit per cycle. The credit waits one cycle in a register
 of ``slice_if``, because the move depends on ``sl{s}_req_ready``, which arrives late. It then
-travels back toward the
-flit's group on the sideband of the response direction. The slice stop sets ``credit[s]`` and
-the port's local index in ``credit_port[s]`` on its outgoing link. A slice stop on the way copies
-the incoming sideband into its link register and adds its own bit, and the port stop at the end
-hands every credit to the pool and to the named port's counter. Each slice owns one bit, so
-credits of different slices never collide, and since the sideband is there in every cycle a
-credit takes no flit slot.
+travels back toward the flit's group on the sideband of the response direction. The slice stop
+sets ``credit[s]`` and the port's local index in ``credit_port[s]`` on its outgoing link. A
+slice stop on the way copies the incoming sideband into its link register and adds its own bit,
+and the port stop at the end hands every credit to the pool and to the named port's counter.
+Each slice owns one bit, so credits of different slices never collide. Because the sideband is
+valid in every cycle, a credit takes no flit slot.
 
 Keeping a waiting write's turn
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -382,9 +383,9 @@ The ring has no back-pressure, and it needs none:
 * A response beat always finds room at its port stop. Each side has a half-sector register for
   the near and for the far slice. A slice presents a sector's two beats back to back and they are
   queued back to back, so beat 1 always empties the register before that slice's next beat 0
-  arrives. A completed sector goes to ``port_rob``. The staging there never
-  overflows (see `ROB write staging`_), and the sector's SRAM entry was allocated before its
-  read left the port.
+  arrives. A completed sector goes to ``port_rob``. The staging there does not overflow (see
+  `ROB write staging`_), and the sector's SRAM entry was allocated before its read left the
+  port.
 * Response beats enter the block only when ``sl{s}_rsp_ready`` allows, and that is computed
   from the response queues.
 
@@ -916,15 +917,27 @@ Note that the backlog of this load sits in the slice, not in ``slice_if``. Each 
 64 ROB entries in use, so about a hundred reads wait in each slice while the request queues in
 ``slice_if`` are mostly empty. Taking turns between two queues then alternates almost nothing,
 and the slice answers in whatever order the two groups' reads happened to arrive. Without the
-wait described under `slice_if`_, run 14 measured 58.4 to 58.9 B per cycle at ``RESERVE`` 4444
-and 50.6 to 58.2 B per cycle at FFFF, depending on the phase of the ROB read edge against the
-traffic. About a third of the empty entry slots came from both slices of a pair answering the
-same group at once, and most of the rest from a slice whose ready was low because its other
-side's queue was full. With the wait, both groups owe every slice far more than 8 reads under
-this load, the reads alternate exactly, and run 14 measured 64 B per cycle with no empty entry
-slot at both ``RESERVE`` settings and both phases. This figure has no margin, and the
-testbench measures it over the steady-state window given in the interface document against the
-targets stated there.
+wait described under `slice_if`_, about a third of the empty entry slots in run 14 came from
+both slices of a pair answering the same group at once, and most of the rest from a slice whose
+ready was low because its other side's queue was full. With the wait, both groups owe every
+slice far more than 8 reads under this load, and the reads alternate exactly. Run 14 measured
+the all-port read rate at both phases of the ROB read edge against the traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RESERVE``
+     - Without the wait (B per cycle)
+     - With the wait (B per cycle)
+   * - 4444
+     - 58.4 to 58.9
+     - 64, no empty entry slot
+   * - FFFF
+     - 50.6 to 58.2
+     - 64, no empty entry slot
+
+This figure has no margin. The testbench measures it over the steady-state window given in the
+interface document, against the targets stated there.
 
 Link lengths
 ~~~~~~~~~~~~
@@ -1013,10 +1026,10 @@ At 0.36 um2 these flops alone take 14,090 um2, so the outline is well above the 
 estimate. The synthesized netlist of run 04 (commit 6b75e3c) has 149,718 cells, of which
 15,484 are buffers and ties, and 38,374 flops. With every flop at its scan flop's size, its cells,
 taps and SRAMs take about 36,000 um2, which at 46% needs a core of 77,900 um2, so
-``flow/floorplan.py`` gives a die of 356.0 by 222.5 um (core 353.8 by 220.3 um). The floorplan check measures
-46.22% utilization on the scan-swapped design, and 47.46% after placement and setup repair,
-with 164,982 instances including 8,820 taps. The band heights in `Floorplan`_ follow from this
-outline.
+``flow/floorplan.py`` gives a die of 356.0 by 222.5 um (core 353.8 by 220.3 um). The floorplan
+check measures 46.22% utilization on the scan-swapped design, and 47.46% after placement and
+setup repair, with 164,982 instances including 8,820 taps. The band heights in `Floorplan`_
+follow from this outline.
 
 Planned size
 ~~~~~~~~~~~~
@@ -1162,9 +1175,8 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through a ``reset_sync``
 in their own domain. The two flops of each ``reset_sync`` are the only flops in the block with
-an asynchronous reset.
-Every other flop resets synchronously, because no ASAP7 scan flop has an asynchronous reset.
-Control state is reset and wide data registers are not.
+an asynchronous reset. Every other flop resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Control state is reset and wide data registers are not.
 
 The synchronized fabric reset does not go to the units directly. Each unit instance
 (``reg_block``, every ``port_ingress``, ``port_rob`` and ``ring_stop``, every ``local_xbar`` and
@@ -1270,9 +1282,10 @@ ROBs and crossbars sit in the middle, and the slices leave at the north edge.
      - 140.7 to 222.5 um
      - Four ``slice_if`` units and their stops, each under its own pins
 
-The SRAM band is two SRAM heights and a gap, 2 x 46.8 + 0.288 = 93.888 um. The height beside it is shared between
-the south and north bands in the ratio 32 to 56. In run 04 the SRAM columns stand at x = 35.7,
-108.9, 213.7 and 286.9 um, so each cluster's channel is exactly 40 um wide.
+The SRAM band is two SRAM heights and a gap, 2 x 46.8 + 0.288 = 93.888 um. The height beside
+it is shared between the south and north bands in the ratio 32 to 56. In run 04 the SRAM
+columns stand at x = 35.7, 108.9, 213.7 and 286.9 um, so each cluster's channel is exactly 40 um
+wide.
 
 SRAM clusters
 ~~~~~~~~~~~~~
@@ -1379,21 +1392,22 @@ Clock tree
 ----------
 
 The clock enters on the west edge on M6. Above the leaf buffers the clock nets route on M6 and
-M7 only, and the ring links take the remaining upper tracks. On M6 the trunk is drawn at
-the default width of 32 nm with double spacing (the ``clock_trunk`` rule). The plan asks for
-double width as well, but the kit's deck forbids an M6 width that is an even multiple of the
-minimum (M6.W.3), and the technology LEF's width table allows only 32, 160 and 288 nm. A 64 nm
-trunk left rule violations in run 08, and a 160 nm one would take five tracks a wire, so double
-spacing at the default width is the clock rule of this block.
-On M7 it keeps the default rule, because with every third track reserved each free track lies
-one pitch from a reserved one and has no room for a wider wire.
+M7 only, and the ring links take the remaining upper tracks. On M6 the trunk is drawn at the
+default width of 32 nm with double spacing (the ``clock_trunk`` rule). Double width was planned
+as well, but the kit's deck forbids an M6 width that is an even multiple of the minimum
+(M6.W.3), and the technology LEF's width table allows only 32, 160 and 288 nm. A 64 nm trunk
+left rule violations in run 08, and a 160 nm one would take five tracks a wire, so double
+spacing at the default width is the clock rule of this block. On M7 the trunk keeps the default
+rule, because with every third track reserved each free track lies one pitch from a reserved one
+and has no room for a wider wire.
 
 Every clock net, including the gate outputs and the SRAM clock pins, is held to 60 ps of slew at
 ``SS_aged``. That allows about eight flops directly on an ``ICGx1``, and every gate in the block
 drives more. Before the tree is built, each gate is therefore copied once for every group of at
-most 16 nearby flops within 30 um of half-perimeter, as an ``ICGx4`` placed at the group's centre. The copies share the gate's
-enable and test pins and are the leaf drivers, so the nets above the leaf level belong to the main
-tree alone and no gate has a subtree beside the SRAM columns. About 95% of the flops are gated,
+most 16 nearby flops within 30 um of half-perimeter, as an ``ICGx4`` placed at the group's
+centre. The copies share the gate's enable and test pins and are the leaf drivers. The nets
+above the leaf level therefore belong to the main tree alone, and no gate has a subtree beside
+the SRAM columns. About 95% of the flops are gated,
 and the 216 gates of the RTL become about 3,100 copies.
 
 The registers behind a copy arrive one gate delay after the free-running registers on the same
@@ -1406,9 +1420,23 @@ After balancing, every clock net is read against 50 ps rather than 60 ps, which 
 the routed wire. A slow net's driver is upsized a step at a time up to ``BUFx16f``, and if it
 still slews too much, its loads more than 40 um away are split into groups of four behind
 repeaters half way. The repair after the tree then works to margins that cover the gap between
-placement estimates and the routed, extracted layout of run 09: slew to 20% under the 120 ps
-limit (routed pins reached about 220 ps), setup to 10 ps (29 ps were lost on the reset path) and
-hold to 15 ps (14 ps were lost on SRAM write data at ``FF``).
+placement estimates and the routed, extracted layout of run 09.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Margin of the repair after the tree
+     - Seen on the routed layout of run 09
+   * - Slew
+     - 20% under the 120 ps limit
+     - Routed pins reached about 220 ps
+   * - Setup
+     - 10 ps
+     - 29 ps lost on the reset path
+   * - Hold
+     - 15 ps
+     - 14 ps lost on SRAM write data at ``FF``
 
 Repair after routing
 --------------------
@@ -1417,7 +1445,8 @@ What the routed wire adds is repaired on the routed database, in a stage of its 
 detailed routing and the final stage (``flow/eco.tcl``, ``make eco``). It starts from the routed
 database each time. The routed wires are extracted with OpenRCX and the platform's rules, and the
 one extraction serves both corners of the flow. A clock gate whose flop clock pins slew over
-55 ps is stepped up a drive at a time, ``ICGx4`` to ``ICGx5``, ``ICGx6p67DC`` and ``ICGx8DC``.
+55 ps is stepped up one drive at a time (``ICGx4`` to ``ICGx5``, ``ICGx6p67DC`` and then
+``ICGx8DC``).
 Slew is then repaired to 20% under the limit with the test enables free, setup to 10 ps and hold
 to 5 ps of margin. Only new and changed cells are legalized, and the cells around them stay where
 they are. The nets whose pins changed or moved are routed again globally. The detailed router of
@@ -1483,14 +1512,27 @@ write-first at two, the single-port SRAM, the two spare sectors and the beat reg
 that the staging never overflows, that reads leave in order, that no entry is written twice, and
 that the pipeline always drains. Data bits, SRAM contents and the slice side are left out.
 
-Both models pass. The message model explored 2,426,304 states in 167 s and the ROB pipeline
-model 3,438,728 states in 208 s, each on two threads. A fuller message model (4.86 million
-states) passed in 320 s, over the five-minute limit, so it was cut down to the size above, which
-also leaves out writes to slice 0, writes by port 1, back-pressure at slice 0, reservation
-weights other than 0 and limit writes other than port 1's for slice 1. Rumur's liveness check was
-too slow at this size, so freedom from deadlock is checked as progress: in every reachable state
-with work outstanding, one cycle with ready slices and no new traffic must move some work
-forward.
+Both models pass, each run on two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States explored
+     - Time (s)
+   * - Message model
+     - 2,426,304
+     - 167
+   * - ROB pipeline model
+     - 3,438,728
+     - 208
+
+A fuller message model (4.86 million states) passed in 320 s, over the five-minute limit, so it
+was cut down to the size above. The cut also leaves out writes to slice 0, writes by port 1,
+back-pressure at slice 0, reservation weights other than 0 and limit writes other than port 1's
+for slice 1. Rumur's liveness check was too slow at this size, so freedom from deadlock is
+checked as progress. In every reachable state with work outstanding, one cycle with ready slices
+and no new traffic must move some work forward.
 
 Building the models made us decide the points below, which the RTL follows.
 
