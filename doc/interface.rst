@@ -4,8 +4,7 @@ Faaborg-XBAR interface
 Faaborg-XBAR joins eight shader-cluster ports to four memory-channel slices. A shader sends
 read and write requests of one 32-byte sector each. The block picks a slice from the address,
 carries the request across a bidirectional ring, and returns read data to the shader in the
-order the reads were issued. This document gives what is seen at the block's pins and
-registers, and is meant to be complete enough to write a testbench from.
+order the reads were issued.
 
 Clocks and resets
 -----------------
@@ -45,8 +44,8 @@ Shader ports
 ------------
 
 Each shader port ``p`` (0 to 7) has a request channel and a read-data channel. Both use a
-valid/ready handshake: a transfer happens on a rising edge of ``clk`` where valid and ready
-are both high. The sender holds valid and the payload stable until the transfer.
+valid/ready handshake, in which a transfer happens on a rising edge of ``clk`` where valid and
+ready are both high. The sender holds valid and the payload stable until the transfer.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +84,7 @@ A read is one header flit. It returns one sector as two beats on ``sh{p}_rd``, b
 (beat 0 then beat 1) and returns nothing. A shader may pause (drop valid) between the flits
 of a write for any number of cycles. No flit of another request may come between them.
 
-Header flit:
+A header flit has these fields.
 
 .. list-table::
    :header-rows: 1
@@ -106,22 +105,35 @@ Header flit:
      - user
      - Carried to the slice unchanged
 
-Write beat: bits [127:0] are 16 data bytes (byte ``i`` in bits ``[8i+7:8i]``) and bit
-``128+i`` enables byte ``i``. Beat 0 covers bytes 0 to 15 of the sector, beat 1 bytes 16 to 31.
+A write beat carries 16 data bytes with their byte enables. Beat 0 covers bytes 0 to 15 of the
+sector, and beat 1 covers bytes 16 to 31.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - [127:0]
+     - data
+     - Byte ``i`` in bits ``[8i+7:8i]``
+   * - [143:128]
+     - byte enables
+     - Bit ``128+i`` enables byte ``i``
 
 Read data comes back in the order the read headers were accepted at the port, whatever slice
 served them. ``sh{p}_rd_ready`` may be held low for any time. A port has 64 reorder buffer
 entries, and a read takes one from the cycle its header leaves the port's request queue until
 its beat 1 is transferred on ``sh{p}_rd``. Behind the 64 reads the request queue still accepts
-one more request (read or write), which waits there until an entry is free. So at most 65 reads
-of one port are accepted and not yet fully returned, and a write behind a waiting read waits
-too.
+one more request (read or write), which waits there until an entry is free. At most 65 reads of
+one port are therefore accepted and not yet fully returned, and a write behind a waiting read
+waits too.
 
 Slice selection
 ---------------
 
 The slice of a request is chosen once, when its header is accepted, from the hash select in
-force at that edge (register ``HASH``):
+force at that edge (register ``HASH``).
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +192,7 @@ port in bits [43:41] and, for a read, the ROB tag in bits [49:44] (0 for a write
 one request come in order with no flit of another request between them. Valid may drop
 between them. ``sl{s}_req_ready`` may be held low for any time.
 
-A response flit carries 128 data bits in [127:0] and a tag in [143:128]:
+A response flit carries 128 data bits in [127:0] and a tag in [143:128].
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +208,7 @@ A response flit carries 128 data bits in [127:0] and a tag in [143:128]:
    * - [143:138]
      - Ignored
 
-A slice must keep these rules, and the block asserts them in simulation:
+A slice must keep the following rules, which the block asserts in simulation:
 
 * It returns exactly one sector (two beats) for each read header it accepted, and nothing for
   a write.
@@ -350,9 +362,8 @@ While ``rst_n`` is low, and for the first three rising edges of ``clk`` after it
 so no shader or slice transfer happens, and the register port does not acknowledge a new
 access. The ready outputs rise no later than five cycles after ``rst_n`` rises. A reset of
 any length is taken, because the synchronized reset stays low for two edges after ``rst_n``
-rises. A request
-presented in the first cycle after ``rst_n`` rises is held by the shader and accepted when
-ready rises.
+rises. A request presented in the first cycle after ``rst_n`` rises is held by the shader and
+accepted when ready rises.
 
 A fabric reset (``rst_n`` alone) in mid-traffic discards every request, flit and response in
 the block, and returns the configuration registers to their reset values. Reads outstanding
@@ -361,7 +372,7 @@ stays partial, so the slices must be reset together with the block, and a slice 
 present a response to a request accepted before the reset. A shader whose write packet was
 partly accepted on ``sh{p}_req`` drops the rest of that packet and, after the reset, starts
 again with a header. A register access whose handshake spans a fabric reset is performed
-after the reset ends (a write then lands on the reset value, and may be performed twice).
+after the reset ends. A write then lands on the reset value, and it may be performed twice.
 
 A register port reset (``reg_rst_n`` alone) returns the register front end to idle and drops
 ``reg_ack``. The configuration registers and all traffic are untouched. An access in progress
