@@ -1,12 +1,13 @@
 Faaborg-XBAR design review
 ==========================
 
-The plan was reviewed from the requirements and the plan alone, before design work started.
-Each finding below was shown with a concrete failing case, and the design was changed as
-stated. DR13 was found later, while the ROB staging depth was derived in the specification,
-and DR14 to DR17 came from a second reading of the plan. Those four held for the plan as
-written, and the design already answered each of them. DR18 to DR22 review a later change
-to the architecture, the read alternation in ``slice_if``, as described after the table.
+The specification was reviewed before design work started, with only the requirements and the
+specification itself to work from. Each finding below was shown with a concrete failing case,
+and the design was changed as stated. DR13 was found later, while the ROB staging depth was
+derived in the specification. DR14 to DR17 came from a second reading of the specification.
+Those four held for the specification as written, and the design already answered each of them.
+DR18 to DR22 review a later change to the architecture, the read alternation in ``slice_if``,
+and are discussed after the table.
 
 .. list-table::
    :header-rows: 1
@@ -92,10 +93,10 @@ to the architecture, the read alternation in ``slice_if``, as described after th
        leaving 16 nm where a double-width clock wire needs 72 nm.
      - serious
      - The double-width, double-spacing rule applies on M6 only. On M7 the trunk keeps the
-       default rule. Run 08 found that the double width cannot be drawn on M6 either (the
-       deck's M6.W.3 forbids an even multiple of the minimum width, and the LEF's width table
-       allows 32, 160 and 288 nm): the trunk keeps double spacing at the default width, and the
-       width is an open item.
+       default rule. Run 08 found that the double width cannot be drawn on M6 either, because
+       the deck's M6.W.3 forbids an even multiple of the minimum width and the LEF's width
+       table allows 32, 160 and 288 nm. The trunk keeps double spacing at the default width,
+       and the width is an open item.
      - Run 08's detailed route (Rect Only markers on the 64 nm trunk wires) and the
        clock-wire-by-layer report
    * - DR10
@@ -236,14 +237,15 @@ in the first synthesis and in the CI floorplan check.
 DR18 to DR22 were found from the requirements, the specification, the interface document and
 the change to ``slice_if`` and the package, with the rest of the RTL read for context. The run
 record of the change and its loss budget testbench were not read. We also worked the following
-cases through and found that they follow the specification. A lone group is never held, because
-the other side owes nothing, and in this run of the testbench the lone port still reads 1.000
-beats per cycle, with request and read latencies of 6 and 11 cycles. A hold needs an empty
-queue on the other side and ends after a fixed count of cycles, so it cannot deadlock and no
-side is held for longer than four cycles after DR18's fix (five before it). It delays only the move into the output
-register, so the pools, the credit return, the ring slots and the reservations are unchanged
-apart from that delay. No pin changed, and the order between groups was already free. Note that
-a write is never held at the head of its queue, but a write behind a held read waits with it.
-The order within a side is kept, and the readback in DR22 checks it. The variants named under
+cases through and found that they follow the specification. A lone group is never held,
+because the other side owes nothing. In this run of the testbench the lone port still reads
+1.000 beats per cycle, with request and read latencies of 6 and 11 cycles. A hold needs an empty
+queue on the other side and ends after a fixed count of cycles, so it cannot deadlock. No side
+is held for longer than four cycles after DR18's fix (five before it). The hold delays only the
+move into the output register, and the pools, the credit return, the ring slots and the
+reservations are unchanged apart from that delay. No pin changed, and the order between groups
+was already free. Note that a write is never held at the head of its queue, but a write behind
+a held read waits with it. The order within a side is kept, and the readback in DR22 checks
+it. The variants named under
 "Covered by" were built outside the repository to show that each passing check fails on bad
 RTL, and were not kept. The Murphi models were not run again.
