@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
 # Timing model of faaborg_xbar against the block's own timing at the same corner, on port arcs
-#
-# Both sides are timed with the same plain constraints: the block in OpenROAD from its database and
-# the corner's SPEF, and the model in OpenSTA as the only cell of a wrapper. write_timing_model leaves the OCV
-# derates, port delays and loads out of the model, so neither side gets a derate, each port gets a
-# delay of 0 against its clock, and the uncertainty is 0.
 
 import argparse
 import pathlib
@@ -16,7 +11,7 @@ PERIODS = {"clk": 937.5, "reg_clk": 5000.0}
 LOAD_FF = 4.0
 TOLERANCE_PS = 1.0
 
-# input, clock; one or two of each interface, and the worst input path of run 10
+# one or two inputs of each interface, and the worst input path of run 10
 INPUTS = [
     ("sh6_req_flit[30]", "clk"),
     ("sh0_req_valid", "clk"),
@@ -60,6 +55,8 @@ def wrapper(found, top):
     return "\n".join(lines) + "\n"
 
 
+# Both sides get the same plain constraints, with no derate, port delays of 0 and no uncertainty,
+# because write_timing_model leaves the OCV derates, port delays and loads out of the model.
 def arcs_tcl():
     lines = []
     for clock, period in PERIODS.items():
@@ -129,7 +126,7 @@ def main():
                      f"read_verilog {{{(arguments.out / 'wrapper.v').resolve()}}}\n"
                      f"link_design {top}_wrapper\n" + arcs_tcl())
 
-    # the block from its database in OpenROAD, the model in OpenSTA alone, which links a netlist without a technology
+    # The model runs in plain OpenSTA, because it links a netlist without a technology.
     own = run(["openroad", "-no_splash", "-threads", "2", "-exit"], block, arguments.out / "block.log")
     modelled = run(["sta", "-no_splash", "-threads", "2", "-exit"], model, arguments.out / "model.log")
 

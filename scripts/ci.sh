@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI steps: function checks, protocol model self-test, flow through global placement, early sign-off, floorplan check
+# Checks of every landing
 set -u
 cd "$(dirname "$0")/.."
 

@@ -30,7 +30,7 @@ for name in xbar_pkg clock_gate sync_cell reset_sync rob_sram port_ingress port_
   [ -f "$rtl/$name.sv" ] || fail "$rtl/$name.sv is missing"
   sources+=("$rtl/$name.sv")
 done
-# reset_stage came with the per-unit reset stages
+# RTL from before the per-unit reset stages has no reset_stage
 [ -f "$rtl/reset_stage.sv" ] && sources+=("$rtl/reset_stage.sv")
 
 TMPDIR=${TMPDIR:-/tmp} verilator --binary --timing --timescale 1ns/1ps -j 3 \

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full sign-off: layout to GDS and hand-off views, the signoff command, the project's own checks
+# Full sign-off of the routed block
 set -u
 cd "$(dirname "$0")/.."
 

@@ -1,4 +1,5 @@
-# Step runner sourced by ci.sh and signoff.sh: every step runs, and the summary fails if any did
+# Step runner of ci.sh and signoff.sh
+# Every step runs even after a failure, and the summary fails if any step did.
 passed=0
 failed=0
 failures=()
