@@ -1,7 +1,7 @@
 name,figure,value
-faaborg_xbar,bench_all_port_min_beats_per_cycle,0.456
-faaborg_xbar,bench_all_port_read_bytes_per_cycle,58.394
-faaborg_xbar,bench_cycles,18893
+faaborg_xbar,bench_all_port_min_beats_per_cycle,0.5
+faaborg_xbar,bench_all_port_read_bytes_per_cycle,63.998
+faaborg_xbar,bench_cycles,18797
 faaborg_xbar,bench_lone_port_beats_per_cycle,1
 faaborg_xbar,bench_lone_port_write_flits_per_cycle,0.75
 faaborg_xbar,bench_read_latency_cycles,11
