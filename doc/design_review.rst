@@ -87,7 +87,7 @@ and are discussed after the table.
      - serious
      - Every ``clock_gate`` opens while its domain is in reset.
      - ``test=reset`` (reset in mid-traffic, then reads from the same slice) and the four-state
-       reset simulation (not yet written)
+       reset simulation (``scripts/reset_xcheck.sh``)
    * - DR9
      - With every third M7 track reserved, each free track lies one pitch from a reserved one,
        leaving 16 nm where a double-width clock wire needs 72 nm.
@@ -121,7 +121,8 @@ and are discussed after the table.
      - serious
      - The grade sets 60 ps on clock pins in the ``SS_aged`` libraries, the SDC sets 60 ps on
        clock paths, and the tree is built to it.
-     - Signoff's electrical check at ``SS_aged`` and the clock-slew figure at SS (not yet run)
+     - Signoff's electrical check at ``SS_aged`` and the clock-slew figure at ``SS_aged`` from
+       ``scripts/implementation_report.py``
    * - DR13
      - A staging of three sectors with write-first at two. Both ring sides complete a sector
        for one port in cycles 4, 6 and 7, with the read-out on the even edges. The staging

@@ -342,9 +342,10 @@ Where requests meet
        the previous read was sent, so that a slice answering in order returns its sectors to
        the two groups in turn.
    * - Register write in mid-traffic
-     - Takes effect within a few cycles after ``reg_ack`` rises. A credit limit applies to
-       flits that leave after it takes effect, and a slice queue never overflows whatever
-       the limits are or when they change. A lowered limit stalls the port until its flits
+     - Takes effect before ``reg_ack`` rises. The register is written on the fabric edge that
+       raises the acknowledge, which then crosses to ``reg_clk``, and the ports read the
+       register directly. A credit limit applies to flits that leave after that edge, and a
+       slice queue never overflows whatever the limits are or when they change. A lowered limit stalls the port until its flits
        in flight drop below the new limit.
    * - Hash select changed with requests in flight
      - Requests whose header was accepted before the change use the old hash, later ones the

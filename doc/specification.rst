@@ -1435,7 +1435,7 @@ placement estimates and the routed, extracted layout of run 09.
      - 10 ps
      - 29 ps lost on the reset path
    * - Hold
-     - 15 ps
+     - 10 ps (15 ps up to run 14)
      - 14 ps lost on SRAM write data at ``FF``
 
 Repair after routing
@@ -1443,17 +1443,19 @@ Repair after routing
 
 What the routed wire adds is repaired on the routed database, in a stage of its own between
 detailed routing and the final stage (``flow/eco.tcl``, ``make eco``). It starts from the routed
-database each time. The routed wires are extracted with OpenRCX and the platform's rules, and the
-one extraction serves both corners of the flow. A clock gate whose flop clock pins slew over
-55 ps is stepped up one drive at a time (``ICGx4`` to ``ICGx5``, ``ICGx6p67DC`` and then
-``ICGx8DC``).
-Slew is then repaired to 20% under the limit with the test enables free, setup to 10 ps and hold
-to 5 ps of margin. Only new and changed cells are legalized, and the cells around them stay where
-they are. The nets whose pins changed or moved are routed again globally. The detailed router of
-the installed OpenROAD reroutes every net even where wires stand, so every signal wire is
-removed and the whole block is routed in detail again from the global routes, before antenna
-repair and fillers. The final stage takes the routed database until this stage has run to the
-end on the design.
+database each time. The routed wires are extracted with OpenRCX and the platform's rules, in an
+openroad process of its own, because an extraction in the session that then routes made the
+detailed router stop with DRT-0206 on the platform's gcd. One extraction serves both corners of
+the flow. When setup, hold and slew are met on it, the routed database passes on unchanged.
+
+Otherwise a clock gate whose flop clock pins slew over 55 ps is stepped up one drive at a time
+(``ICGx4`` to ``ICGx5``, ``ICGx6p67DC`` and then ``ICGx8DC``). Slew is then repaired to 20% under
+the limit with the test enables free, setup to 10 ps and hold to 5 ps of margin. Only new and
+changed cells are legalized, and the cells around them stay where they are. Only the nets on new,
+resized or moved cells lose their wires and are routed again, globally and in detail, and every
+other wire is kept. The result is extracted again and read. Repair judges a net it has just made
+by wire load models, so when misses remain, the stage runs a second round in a new session, in
+which those nets carry extracted wire.
 
 Libraries and grade
 -------------------
