@@ -6,13 +6,23 @@ cd "$(dirname "$0")/.."
 routed=build/flow/results/asap7/faaborg_xbar/base/6_final.odb
 source scripts/steps.sh
 
+# layout to GDS, each stage rebuilt only when its inputs changed
+if ! step final make final; then
+  steps_summary
+  exit 1
+fi
+
+# The whole signoff run takes hours, so the views and the project's own checks run beside it on
+# the cores that it leaves. RECORD=1 makes it write its figures to runs/signoff.csv.
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+step_background signoff signoff run signoff/faaborg_xbar.toml -j "${SIGNOFF_JOBS:-10}" "${record[@]}" --out build/signoff/full
+
 step views make -j 4 views
 step views_check make views-check
 step views_refuses make views-refuses
-
-# The whole signoff run takes hours, so the project's own checks run beside it on the cores
-# that it leaves.
-step_background signoff signoff run signoff/faaborg_xbar.toml -j "${SIGNOFF_JOBS:-10}" --out build/signoff/full
 step clock_wires make clock-wires ROUTED_ODB=$routed
 step reserved_tracks make reserved-tracks ROUTED_ODB=$routed ABSTRACT_LEF=build/views/faaborg_xbar.lef
 step implementation_report make implementation-report ROUTED_ODB=$routed
