@@ -5,9 +5,9 @@
 #
 # The causes of the misses are fixed upstream, and this stage mends the few that are left. It
 # extracts the routed wires and reads setup, hold and slew; with none missed it writes the
-# routed database unchanged. Otherwise a round steps up clock gates whose flops slew over the
-# limit, repairs slew, setup and hold, legalizes only the new and changed cells, and routes only
-# the nets whose pins changed, keeping every other wire. It then extracts again and reads setup,
+# routed database unchanged. Otherwise a round steps up clock gates and clock buffers whose
+# loads slew over the limit, repairs slew, setup and hold, legalizes only the new and changed
+# cells, and routes only the nets whose pins changed, keeping every other wire. It then extracts again and reads setup,
 # hold and slew. Repair judges a net that it has just made without parasitics (EST-0027), which
 # in run 12 turned -5.8 ps into -37.1 ps once routed, so a round that leaves misses on its own
 # extraction is followed by another, in which those nets carry extracted wire.
@@ -69,6 +69,7 @@ proc violation_count {} {
 # flops at up to 66 ps against 60. A gate whose loads slew over 55 ps steps up a drive at a
 # time, ICGx4 to ICGx5 to ICGx6p67DC to ICGx8DC, in the same threshold flavour.
 set ::gate_steps {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set ::buffer_steps {BUFx8 BUFx12f BUFx16f}
 proc sta_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
@@ -163,6 +164,48 @@ if {[violation_count]} {
     incr gates_stepped
   }
   report_state "round $round: after $gates_stepped clock-gate steps"
+
+  # clock buffers
+  # Run 15's routed extraction read the clock inputs of gate copies at up to 92.7 ps against
+  # 60 ps at SS_aged, on 27 leaf nets of the register tree, each a BUFx8 driving eight gate
+  # copies that the tree stage had stepped up to ICGx5 and ICGx6p67DC. A clock buffer whose loads
+  # slew over 55 ps steps up a drive at a time, BUFx8 to BUFx12f to BUFx16f. Clock nets and
+  # their buffers are dont-touch for repair, so the swap clears and restores the flag.
+  set buffers_stepped 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set stepped 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size flavour]} {
+        continue
+      }
+      set index [lsearch -exact $::buffer_steps $size]
+      if {$index < 0 || $index == [llength $::buffer_steps] - 1 || [worst_load_slew $net] <= 55.0} {
+        continue
+      }
+      set dont_touch [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      $driver swapMaster [[ord::get_db] findMaster "[lindex $::buffer_steps $index+1]_ASAP7_75t_$flavour"]
+      $driver setDoNotTouch $dont_touch
+      incr stepped
+    }
+    incr buffers_stepped $stepped
+    if {!$stepped} {
+      break
+    }
+  }
+  report_state "round $round: after $buffers_stepped clock-buffer steps"
 
   # slew, capacitance and fanout with the test enables free, as in the clock-tree stage
   unset_case_analysis [get_ports {scan_en test_mode}]
