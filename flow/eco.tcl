@@ -127,6 +127,37 @@ proc weak_nets {} {
   return $nets
 }
 
+# detailed route, again after DRT-1231
+# A pin that the router finds without an access point stops it. Its net loses its wire and the
+# route starts again, up to three times.
+proc route_detail {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt == 3 || ![string match "*DRT-1231*" $message] || ![llength $pins]} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 $slash-1]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      eco_log "no access point at $pin: wire of [$net getName] removed, route again"
+    }
+  }
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 30 -verbose 1]
 eco_log "round $round: start, [llength [$block getInsts]] instances"
@@ -261,8 +292,8 @@ if {[violation_count]} {
   }
   check_placement
 
-  # Only the nets on new, resized or moved cells lose their wires. The router keeps every
-  # other net's wire and reroutes a neighbour only where it must.
+  # Only the nets on new, resized or moved cells and on their neighbours lose their wires, and
+  # the router keeps every other wire.
   set touched [dict create]
   set changed 0
   foreach inst [$block getInsts] {
@@ -279,24 +310,78 @@ if {[violation_count]} {
       }
     }
   }
+
+  # neighbours of changed cells
+  # In run 15 the router stopped after an hour with DRT-1231 (no access point) on the D pin of a
+  # flop beside a new cell, whose net had kept its wire. The signal nets of every cell within
+  # 1 um of a new, resized or moved cell therefore lose their wires as well.
+  set bin [expr {5 * $dbu}]
+  set margin $dbu
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name]
+        && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend bins "$bx,$by" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]"
+    if {![dict exists $bins $key]} {
+      continue
+    }
+    set near 0
+    foreach area [dict get $bins $key] {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
+          && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        incr neighbours
+      }
+    }
+  }
+
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  eco_log "round $round: $changed new or changed instances, [dict size $touched] nets rerouted"
+  eco_log "round $round: $changed new or changed instances, [dict size $touched] nets rerouted\
+    ($neighbours of them on neighbouring cells)"
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   # With nothing changed, the router is not run: each run of it takes minutes per 10,000 cells
   # however small the change.
   if {$changed} {
-    detailed_route {*}$route_args
+    route_detail $route_args
   }
   set antenna_rounds 0
   while {$changed && [check_antennas] && $antenna_rounds < 3} {
     repair_antennas
-    detailed_route {*}$route_args
+    route_detail $route_args
     incr antenna_rounds
   }
   if {![design_is_routed]} {
