@@ -3,7 +3,8 @@ Run 15: rebuild of the frozen RTL of 31688c7
 
 Run 15 rebuilds the frozen RTL of 31688c7 from committed files, with the flow of e961806 from the
 clock tree on (the placement scripts are those of 31688c7, unchanged in e961806). It ran at 8
-threads in a checkout of its own. At this record it had passed global routing.
+threads in a checkout of its own, and at 13 threads from detailed routing on. At this record it
+had been routed in detail, and the ECO stage was running again after its first attempt stopped.
 
 Synthesis gives 151,831 cells, against 151,383 for 6ffa902 (run 14). The floorplan keeps the
 frozen die at 46.20% starting utilization. Placement took 40 min and ended 5.99 ps short with
@@ -81,5 +82,83 @@ passes on this global route (``make clock-guides``)::
 The layout picture of the globally routed database is ``r15_grt.png`` (``make picture``).
 
 Run 14's four nets with long lower-layer guides have no counterpart here, so the cause there
-was not found and may come back. Detailed routing, the ECO, the final stage and every
-``signoff`` group on the layout have not run.
+was not found and may come back.
+
+Detailed route
+--------------
+
+Detailed routing of the global-route database took 1 h 26 min at 13 threads (peak 29.6 GB) and
+ended after 8 iterations without a violation::
+
+    [INFO DRT-0199]   Number of violations = 50642.      (0th iteration)
+    [INFO DRT-0199]   Number of violations = 0.          (7th, stubborn tiles)
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 1508351 um.
+    Total number of vias = 1922571.
+
+M2 carries 284,584 um, M3 572,353, M4 356,239, M5 140,776, M6 135,756 and M7 18,641 um.
+
+The clock-wire check on the routed database fails on the trunk, although its guides kept to M6
+and M7 beyond pin access::
+
+    FAIL trunk on M6 and M7: 561.2 um in pin-access stubs (groups of at most 1 um at a pin), 467.3 um elsewhere on 176 nets
+         clknet_leaf_278_clk: 10.73 um off M6 and M7, longest group 9.70 um
+
+The worst of these nets are short ones of the register tree that a leaf buffer drives into
+eight balancing buffers within about 8 um (``clknet_leaf_278_clk``, a ``BUFx8`` into eight
+``clock_balance`` ``BUFx4``). Their guides hold M6 and M7 between the pin gcells, yet the router
+joined the neighbouring pins on M2 to M5 outside the guides. Run 10 read 343.5 um on 133 of 524
+trunk nets, so the guide fix alone does not keep the trunk up. Keeping such nets on M6 and M7 is
+still open.
+
+ECO stage
+---------
+
+The ECO stage (``make eco``) read the routed wires, extracted in a process of its own, as::
+
+    eco: round 1: before: setup WNS 20.94 ps, TNS 0.0 ps, hold WNS -2.78 ps, slew violations 207
+
+Of the 207 slew violations, 186 were clock inputs of gate copies, up to 92.7 ps against 60 ps at
+``SS_aged``, on 27 leaf nets of the register tree. Each is a ``BUFx8`` driving eight gate copies
+that the tree stage had stepped up to ``ICGx5`` and ``ICGx6p67DC`` for their own loads, which
+raised the load on the buffer above them. The clock-tree stage judged these nets at placement
+estimates only. The ECO stage now steps such clock buffers up (``BUFx8`` to ``BUFx12f`` to
+``BUFx16f``), and 41 steps took the count to 21. Design repair then left 2 pins, and repair
+brought hold back to +5.02 ps with 433 hold buffers, setup staying at +13.16 ps, before routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the ECO's first round
+     - Setup WNS
+     - Hold WNS
+     - Slew violations
+   * - Routed and extracted
+     - +20.94 ps
+     - -2.78 ps
+     - 207
+   * - 41 clock-buffer steps
+     - +20.94 ps
+     - -8.53 ps
+     - 21
+   * - Design repair (431 buffers, 33 resized) and one buffer at a weak driver
+     - +20.94 ps
+     - -8.53 ps
+     - 2
+   * - Hold repair (302 endpoints, 433 buffers)
+     - +13.16 ps
+     - +5.02 ps
+     - 2
+
+These figures are the stage's own, with wire load models on the nets that it made. The first
+attempt routed only the 1,745 nets of the 934 changed cells, and the router stopped after
+58 minutes, in its third iteration::
+
+    [ERROR DRT-1231] Pin g_port\[5\].u_port_ingress/beat0_flit\[38\]$_DFF_P_/D does not have access point
+
+The pin belongs to a flop beside a new cell, and its net had kept its wire. The stage now also
+removes the wires of the signal nets on every cell within 1 um of a changed cell, and starts the
+route again with the reported net unrouted if DRT-1231 comes back. The second attempt reroutes
+31,111 nets, 29,366 of them on neighbouring cells. On the platform's gcd the same stage ran
+clean, which also showed that an extraction in the routing session makes the router fail
+(DRT-0206), so extraction runs in a process of its own.

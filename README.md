@@ -5,40 +5,42 @@ slices. Requests cross two local crossbars onto a six-stop bidirectional ring, a
 back through eight reorder buffers, each a 64x256 SRAM, in request order. The block is one flat
 level, `faaborg_xbar`, in ASAP7 at 1066.7 MHz (937.5 ps) on aged slow-corner libraries.
 
-![Routed layout of run 10: the committed flow of 0d4a0e6 from synthesis to GDS](runs/r10_final.png)
+![Routed layout of run 15 (frozen RTL of 31688c7), before its ECO stage](runs/r15_routed.png)
 
-**Status: not signed off.** The last whole `signoff` run is run 10's (flow 0d4a0e6, RTL of
-1818264), which ended **SIGNOFF FAIL**: 25 groups passed, `record` failed, and `slack` (setup
--5.8 ps on one endpoint at `SS_aged`), `electrical` (661 slew pins at `SS_aged`) and `goals` were
-open (output in `runs/r10_signoff_whole.txt`, record `runs/r10_rebuild.rst`). Run 12's ECO on
-that layout made setup worse (-37.1 ps on 155 endpoints, `runs/r12_eco_final.rst`), through the
-one fabric reset synchronizer that drove the whole die.
+**Status: not signed off, and release 1.0 has not been made.** The frozen RTL of 31688c7 was
+rebuilt from committed files as run 15 (`runs/r15_rebuild.rst`) and routed in detail without a
+violation (1 h 26 min at 13 threads, 1.51 m of wire). The layout has not yet been through the ECO
+stage to a final database, so no whole `signoff` run, `make signoff` or release run exists for it.
+The last whole `signoff` run is run 10's (RTL of 1818264), which ended SIGNOFF FAIL
+(`runs/r10_signoff_whole.txt`).
 
-Since then the RTL has changed three times, each for a reported reason, and is frozen again at
-31688c7 (see the specification, section "RTL freeze"). Each unit now takes the fabric reset
-through a one-flop `reset_stage` of its own, so every reset path is local. `slice_if` keeps the
-reads of the two port groups alternating at a shared slice, which brought the bench's all-port
-read from 58.39 to 63.998 B per cycle and the least port from 0.456 to 0.500 beat per cycle
-(loss budget and three attempts in `runs/r14_bandwidth.rst`). A fresh review of that change found
-that a held read waited one cycle longer than specified (design review DR18), which 31688c7
-fixes. The function checks of `signoff` (lock, design, bench, coverage, mutants) pass on 31688c7.
+On its own extraction, the routed run 15 reads setup +20.94 ps and hold -2.78 ps, and 207 pins
+over their slew limit, 186 of them clock inputs of gate copies (up to 92.7 ps against 60 ps at
+`SS_aged`) behind `BUFx8` leaf buffers that the tree stage left at their size. The ECO stage now
+steps those buffers up, repairs slew and hold, and routes only the nets of changed cells and their
+neighbours. Its first attempt reached setup +13.16 ps, hold +5.02 ps and 2 slew pins before
+routing, and then the router stopped with DRT-1231 on an untouched neighbour's pin. The second
+attempt, which also reroutes the neighbours' nets, was running at this commit. The clock trunk
+still runs below M6 beyond pin access on the routed layout (467.3 um on 176 of 713 trunk nets),
+although its global-route guides keep to M6 and M7.
 
-Run 14 rebuilt 6ffa902 to global route with the new clock-tree and global-route steps
-(`runs/r14_rebuild.rst`, picture `runs/r14_grt.png`). Clock gates are sized for their load when
-the tree is built (worst gated clock slew 45.2 ps at placement estimates), clock nets are kept
-from repair, and slew, setup and hold are repaired again on global-route parasitics, which left
-setup at +10.0 ps and hold at +10.1 ps there, from -126.1 ps at the enables of the gate copies.
-Its trunk guides still leave 164.7 um below M6 on 4 of 701 nets. Run 14 was not routed, because
-its RTL was superseded. The rebuild of 31688c7 (run 15, `runs/r15_rebuild.rst`) has passed global
-routing: hold repaired to 10 ps instead of 15 took about 18,300 hold buffers instead of 38,130,
-setup and hold reach +10.2 and +10.0 ps at global-route parasitics, and its trunk guides keep to
-M6 and M7 beyond pin access. It has not been routed in detail (picture `runs/r15_grt.png`). The ECO stage is still run 12's, which reroutes every signal wire; an incremental
-version was tried on a small design only.
+The RTL changed three times after run 10, each for a reported reason, and is frozen at 31688c7
+(specification, section "RTL freeze"). Each unit takes the fabric reset through a one-flop
+`reset_stage` of its own, so every reset path is local, and `slice_if` alternates the two port
+groups' reads at a shared slice, which brought the all-port read from 58.39 to 63.998 B per cycle
+and the least port from 0.456 to 0.500 beat per cycle (`runs/r14_bandwidth.rst`).
 
 **RTL freeze.** The RTL is frozen at 31688c7. The outline was fixed at the first freeze and
 stays: die 355.968 by 222.480 um (79,196 um2), core 353.808 by 220.320 um, 1.6:1 at 46.20%
-starting utilization with the frozen RTL (run 15). A later RTL change needs a reason from a report, a
-review finding or a failing test.
+starting utilization with the frozen RTL (run 15). A later RTL change needs a reason from a report,
+a review finding or a failing test.
+
+## Release 1.0
+
+Not made. Release 1.0 is to be built from the final database of run 15 after its ECO stage, with
+`make signoff` on a clean checkout and then `signoff run --release`. Both verdicts and the views
+(`make views`, committed under `views/` for the abstract and the three Liberty models) will be
+named here with their commit.
 
 ## Targets and measured results
 
@@ -50,29 +52,27 @@ review finding or a failing test.
 | request latency, no contention | at most 9 cycles | 6 | `test=latency`, bench of 31688c7 (`signoff run --only lock,design,bench,coverage,mutants`) |
 | read latency, no contention | at most 13 cycles | 11 | `test=latency`, bench of 31688c7 (`signoff run --only lock,design,bench,coverage,mutants`) |
 | lone port writing | reported | 0.75 flits per cycle | `test=lone_write`, bench of 31688c7 (`signoff run --only lock,design,bench,coverage,mutants`) |
-| synthesized cells | about 150,000 planned (corrected from 50,000 at first synthesis), the size check allows half as much again | 151,383 cells, 38,415 flops (6ffa902); 151,577 and 38,503 with the alternation (08e918e) | flow synthesis, run 14 (`make unit-cells`; 08e918e by `make synth` in its branch) |
-| instances after global route | reported | 216,705, of which 38,130 hold buffers (17.6%) and 8,828 taps | run 14, flow ffaca1f |
+| synthesized cells | about 150,000 planned (corrected from 50,000 at first synthesis), the size check allows half as much again | 151,831 cells (frozen RTL); 151,383 cells and 38,415 flops for 6ffa902 | run 15, 31688c7; run 14 (`make unit-cells`) |
+| instances, routed | reported | 455,481, of which 188,510 cells (about 18,300 hold buffers, 9.7%) and 266,963 taps, fillers and decaps | run 15, 31688c7, flow e961806, before the ECO stage, `implementation_report.py` |
 | instances after the clock tree, frozen RTL | reported | 196,075, of which 17,833 hold buffers (9.1%); 151,831 synthesized cells | run 15, 31688c7, flow e961806 |
 | placed setup WNS at `SS_aged`, func | within 47 ps of met at placement | -3.5 ps after repair (TNS -0.09 ns), -66.3 ps before | run 04, 6b75e3c |
 | placed setup WNS, frozen RTL | within 47 ps of met at placement | -3.3 ps after repair (TNS -9.8 ps), -71.5 ps before | CI of 033e6f6 |
-| setup and hold at global-route parasitics, after repair | met | setup +10.0 ps (-126.1 ps before, at gate-copy enables), hold +10.1 ps; 490 slew violations repaired | run 14, flow ffaca1f |
-| clock trunk below M6 in the global route | none beyond pin access | 164.7 um of guides on 4 of 701 trunk nets (open) | run 14, `make clock-guides` |
-| setup after the clock tree, `SS_aged`, func | met | +2.09 ps at placement parasitics; -28.3 ps at global-route parasitics (285 endpoints, a probe) | run 10, flow 0d4a0e6 |
-| hold after the clock tree | met | +14.89 ps at placement parasitics, +5.94 ps at global-route parasitics, 20,819 hold buffers | run 10, flow 0d4a0e6 |
-| routed setup and hold, extracted, both modes | met | setup -29.2 ps at `SS_aged` in func (148 endpoints, TNS -0.970 ns, open); hold -9.0 ps at FF (97 endpoints) and -2.8 ps at `SS_aged` (1), both modes (open); TT and shift-mode setup met | run 09, flow 362ec43, `signoff` (slack) |
+| setup and hold at global-route parasitics, after repair | met | setup +10.18 ps, hold +10.00 ps (505 endpoints under 10 ps before, 484 hold buffers); 769 slew buffers | run 15, 31688c7, flow e961806 |
+| clock trunk below M6 | none beyond pin access | global-route guides: 0.0 um on 713 trunk nets (met); routed: 467.3 um on 176 of 713 trunk nets (open), mostly short leaf nets into balancing buffers joined on M2 to M5 outside their M6 and M7 guides | run 15, `make clock-guides` and `make clock-wires` on the routed database |
+| setup and hold after the clock tree, `SS_aged`, func | met | setup +9.06 ps and hold +10.00 ps at placement parasitics (hold repaired to 10 ps) | run 15, 31688c7, flow e961806 |
 | routed setup and hold, run 10, both modes | met | setup -5.8 ps at `SS_aged` in func (1 endpoint, open), met elsewhere; hold met at every corner (+1.3 ps at FF) | run 10, flow 0d4a0e6, whole `signoff` run (slack) |
-| setup, hold and slew after the ECO's repair | met | setup +10.1 ps, hold +5.0 ps, 16 slew violations (from -10.1 ps, -2.9 ps and 661), on the stage's own extraction before its detailed route; not routed to the end | run 11, ECO stage of efd2363 |
+| setup, hold and slew on the routed layout, flow extraction | met | setup +20.94 ps, hold -2.78 ps, 207 slew pins (186 gate-copy clock inputs); after the ECO's repair, before its route: +13.16 ps, +5.02 ps, 2 pins | run 15, ECO stage of f518eed (first attempt, stopped in its route by DRT-1231) |
 | routed setup, hold and slew after the ECO, final database | met | setup -37.1 ps at `SS_aged` in func (155 endpoints, TNS -2.593 ns, open), met at TT and FF and in shift; hold met at every corner in both modes (+1.5 ps at FF); 3 slew pins at `SS_aged` (125.9 ps against 120, open), none at TT or FF | run 12, ECO stage of d224d87 then the final stage, `signoff` (slack, electrical) |
 | equivalence and gate-level tests of the routed netlist | pass | pass: equiv and rtl 6 of 6, gatesim 24 of 24 | run 10, flow 0d4a0e6, whole `signoff` run |
 | LVS | pass | pass: 0 opens of 207,048 nets, 0 shorts (metal and vias traced to every pin, SRAMs as black boxes) | run 10, flow 0d4a0e6, whole `signoff` run |
 | DRC | no class beyond a stock block's | pass on 166 of 828 windows drawn by `signoff` (52,924 markers in 15 stock rules, not judged) | run 10, flow 0d4a0e6, whole `signoff` run |
 | routed nets | no open, short or rule violation | 0 opens of 207,046 signal nets, 0 shorts, 0 violations, nothing above M7 | run 10, flow 0d4a0e6, whole `signoff` run (routing) |
-| global route overflow | none | none; 26.2% of the resources used | run 10, flow 0d4a0e6 |
-| detailed route violations | none | none after 8 iterations (1 h 27 min at 14 threads) | run 10, flow 0d4a0e6 |
-| clock skew at `clk` registers, `SS_aged` | low | routed and extracted: latency 429.3 to 521.9 ps (mean 482.0), of which the earliest is the reset synchronizer clocked early on purpose; port registers within 24.6 ps of the mean (limit 46.9 ps) | run 10, flow 0d4a0e6, `implementation_report.py`; whole `signoff` run (clocks) |
-| clock slew at `SS_aged` | 60 ps | 66.4 ps routed and extracted, 423 clock-network pins above 60 ps (open); 59.9 ps at placement parasitics (run 09: 102.1 ps routed) | run 10, flow 0d4a0e6, `implementation_report.py` |
+| global route overflow | none | none; 26.11% of the resources used | run 15, flow e961806 |
+| detailed route violations | none | none after 8 iterations (1 h 26 min at 13 threads) | run 15, flow e961806 |
+| clock skew at `clk` registers, `SS_aged` | low | routed and extracted, before the ECO: latency 428.5 to 527.5 ps (mean 478.8) at 38,315 register clock pins, SRAMs 467.2 to 497.9 ps; run 10: port registers within 24.6 ps of the mean (limit 46.9 ps) | run 15, `implementation_report.py`; run 10, whole `signoff` run (clocks) |
+| clock slew at `SS_aged` | 60 ps | 92.7 ps routed and extracted before the ECO, 215 clock-network pins above 60 ps (open; gate-copy clock inputs behind `BUFx8` leaf buffers, which the ECO stage now steps up); run 10: 66.4 ps | run 15, `implementation_report.py` on the final stage of the routed database |
 | clock slew at TT | 60 ps | 46.3 ps, none of 38,234 clock pins over | run 10, flow 0d4a0e6, whole `signoff` run (clocks) |
-| SLVT share | at most 25% | 0.76% | run 10, flow 0d4a0e6, routed, `implementation_report.py` |
+| SLVT share | at most 25% | 0.98% | run 15, routed, `implementation_report.py` |
 | static IR drop | 3% per rail | VDD 2.46% (17.3 mV), VSS 2.43% (17.0 mV) at the workload's power, fed at the M9 pins | run 10, flow 0d4a0e6, whole `signoff` run (ir) |
 | power | reported | 113.8 mW at TT on `test=workload` | run 10, flow 0d4a0e6, whole `signoff` run (power) |
 | die | 1.6:1 at 46% starting utilization | 355.968 by 222.480 um, 46.00% (frozen RTL) | `flow/floorplan.py` on the synthesis of 1818264 |
@@ -88,10 +88,11 @@ mutants, equiv, rtl, gatesim, grid, macros, crossings, placement, lvs, power, dr
 windows), parasitics, corners, exceptions, constrained, clocks, sdc, ir and routing, and with the
 project's own scripts the scan shift through all 16 chains, the reserved-track check and the SLVT
 share. None of these layout results has been repeated on the frozen RTL of 31688c7, whose rebuild
-(run 15) had reached the clock-tree stage at this commit. The `record` check has not passed yet.
+(run 15) was routed in detail and was in its ECO stage at this commit. The `record` check has not
+passed yet.
 Open items stand in `signoff/pending` with their figures and causes, and the run records in
-`runs/` list every check of each run. CI took 22 min 13 s on a clean clone of 2e0ec2b at its
-default 8 threads, beside a clock-tree run at 8 threads (20 min 9 s at 4 threads for 525fa50).
+`runs/` list every check of each run. CI took 23 min 50 s on a clean clone of a845eb7 at 2
+threads, beside run 15's detailed route at 13 threads, and 20 min 9 s at 4 threads for 525fa50.
 
 ## Tools
 
@@ -150,7 +151,11 @@ checks, each of which is also shown refusing a bad input:
 | `runs/` | run table, run records and layout pictures |
 
 `make place` builds from the RTL to the placed database under `build/`. Stages rerun when the
-content of their inputs changes. `make eco` runs the ECO stage on the routed database
-(`flow/eco.tcl`), and `make final` takes its result (`FINAL_INPUT` in the Makefile; give
+content of their inputs changes. `make route` routes in detail, `make eco` runs the ECO stage on
+the routed database (`flow/eco.tcl`: it passes a database that misses nothing on unchanged, and
+otherwise repairs and reroutes only the nets of changed cells and their neighbours), and
+`make final` takes its result (`FINAL_INPUT` in the Makefile; give
 `FINAL_INPUT=build/faaborg_xbar/routed.odb` on the command line to finish the routed database
-without it; see `runs/r12_eco_final.rst`).
+without it). `make signoff` brings the layout up to date and then runs the whole `signoff` run in
+the background beside the views and the own checks (`SIGNOFF_JOBS`, 10 when unset; `RECORD=1`
+makes that run write `runs/signoff.csv`).
