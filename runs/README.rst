@@ -165,11 +165,11 @@ runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make
      - ``r14_rebuild.rst``, ``r14_bandwidth.rst``
    * - 15
      - 31688c7 (frozen), flow e961806
-     - global route
-     - -5.99 (placed, ideal clocks); +9.06 after the tree (placement parasitics); +10.18 after repair at global-route parasitics
-     - 
-     - +10.00 ps after the tree (placement parasitics); +10.00 ps at global-route parasitics after 484 more hold buffers
+     - detailed route; ECO stage running
+     - -5.99 (placed, ideal clocks); +9.06 after the tree (placement parasitics); +10.18 after repair at global-route parasitics; +20.94 routed (flow extraction)
+     - 0.0 (routed)
+     - +10.00 ps after the tree (placement parasitics); +10.00 ps at global-route parasitics after 484 more hold buffers; -2.78 ps routed (flow extraction)
      - none, 26.11% of resources
-     - not run
-     - die 79,196 um2 at 46.20%; 196,075 instances, 17,833 hold buffers
+     - none after detailed route (8 iterations)
+     - die 79,196 um2 at 46.20%; 196,075 instances, 17,833 hold buffers after the tree; 455,481 instances routed (188,510 cells)
      - ``r15_rebuild.rst``
