@@ -162,3 +162,40 @@ route again with the reported net unrouted if DRT-1231 comes back. The second at
 31,111 nets, 29,366 of them on neighbouring cells. On the platform's gcd the same stage ran
 clean, which also showed that an extraction in the routing session makes the router fail
 (DRT-0206), so extraction runs in a process of its own.
+
+Sign-off timing of the routed layout
+------------------------------------
+
+To read the routed layout with ``signoff`` while the ECO ran, the final stage was run once on the
+routed database itself (``make final FINAL_INPUT=build/faaborg_xbar/routed.odb NUM_CORES=3``),
+and ``signoff run --only slack,electrical,clocks -j 3`` read its result::
+
+    OPEN  electrical   7 of 13 items passed, 2029 s
+            fail slew/func/SS_aged: 207 pins over; worst g_stop[1].u_ring_stop/_1493_/C 0.1593 ns (at most 0.12)
+            fail slew/func/TT: 7 pins over; worst g_port[3].u_port_rob/g_spare[0].data[219]$_DFF_P_/SE 0.1405 ns (at most 0.12)
+            fail slew/func/FF: 7 pins over; worst g_port[3].u_port_rob/g_spare[0].data[219]$_DFF_P_/SE 0.1372 ns (at most 0.12)
+    FAIL  slack        42 of 43 items passed, 2039 s
+            fail pending/*: nothing fails under the pending row faaborg_xbar:slack: remove the row
+
+So setup and hold are met at every corner in both modes on the routed layout without any ECO,
+and the one failing item of ``slack`` is the pending row, which is now removed. On the flow's
+own extraction the same layout read hold -2.78 ps, so that extraction is pessimistic at FF here.
+The first path of the hold report at FF reads +0.1 ps (``timing/func/FF/hold.rpt``), which leaves no room for the 4 to 6 ps that flat timing
+at the chip level can take. The electrical misses are the 207 slew pins at ``SS_aged`` that the
+ECO's first round took to 2 before its route, and 7 scan-enable inputs of spare registers in
+``g_port[3].u_port_rob`` at TT and FF. The clocks group had not ended at this record.
+
+The implementation report on the same database::
+
+    utilization 42.88 % of the core less SRAMs, 52.00 % with SRAMs
+    ok   SLVT share: 0.98 % of 188510 cells (limit 25 %)
+    clk      register   38315    428.5    478.8    527.5     99.1
+    FAIL clock slew: worst 92.7 ps over 49277 clock network pins, 215 above 60 ps
+
+What is open
+------------
+
+The ECO stage's second attempt (98d6917) reroutes 31,111 nets, and its router had ended its first
+iteration with 40,352 violations when this record was written, and it had not finished. No
+final database after the ECO, no whole ``signoff`` run, no ``make signoff`` and no release run
+exist for run 15. The trunk below M6 (467.3 um on 176 nets) has no fix yet.

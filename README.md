@@ -20,7 +20,10 @@ over their slew limit, 186 of them clock inputs of gate copies (up to 92.7 ps ag
 steps those buffers up, repairs slew and hold, and routes only the nets of changed cells and their
 neighbours. Its first attempt reached setup +13.16 ps, hold +5.02 ps and 2 slew pins before
 routing, and then the router stopped with DRT-1231 on an untouched neighbour's pin. The second
-attempt, which also reroutes the neighbours' nets, was running at this commit. The clock trunk
+attempt, which also reroutes the neighbours' nets, was running at this commit. Read by
+`signoff` (slack, electrical, clocks) through the final stage without the ECO, the routed layout
+meets setup and hold at every corner in both modes, and misses slew on 207 pins at `SS_aged` and
+7 at TT and FF. The clock trunk
 still runs below M6 beyond pin access on the routed layout (467.3 um on 176 of 713 trunk nets),
 although its global-route guides keep to M6 and M7.
 
@@ -60,6 +63,7 @@ named here with their commit.
 | setup and hold at global-route parasitics, after repair | met | setup +10.18 ps, hold +10.00 ps (505 endpoints under 10 ps before, 484 hold buffers); 769 slew buffers | run 15, 31688c7, flow e961806 |
 | clock trunk below M6 | none beyond pin access | global-route guides: 0.0 um on 713 trunk nets (met); routed: 467.3 um on 176 of 713 trunk nets (open), mostly short leaf nets into balancing buffers joined on M2 to M5 outside their M6 and M7 guides | run 15, `make clock-guides` and `make clock-wires` on the routed database |
 | setup and hold after the clock tree, `SS_aged`, func | met | setup +9.06 ps and hold +10.00 ps at placement parasitics (hold repaired to 10 ps) | run 15, 31688c7, flow e961806 |
+| routed setup and hold, both modes, every corner | met | met at `SS_aged`, TT and FF in func and shift (`slack` 42 of 43 items; the one failing item was the stale pending row, since removed); slew 207 pins at `SS_aged`, 7 at TT and FF (`electrical` open) | run 15, routed database through the final stage without the ECO, `signoff run --only slack,electrical,clocks` |
 | routed setup and hold, run 10, both modes | met | setup -5.8 ps at `SS_aged` in func (1 endpoint, open), met elsewhere; hold met at every corner (+1.3 ps at FF) | run 10, flow 0d4a0e6, whole `signoff` run (slack) |
 | setup, hold and slew on the routed layout, flow extraction | met | setup +20.94 ps, hold -2.78 ps, 207 slew pins (186 gate-copy clock inputs); after the ECO's repair, before its route: +13.16 ps, +5.02 ps, 2 pins | run 15, ECO stage of f518eed (first attempt, stopped in its route by DRT-1231) |
 | routed setup, hold and slew after the ECO, final database | met | setup -37.1 ps at `SS_aged` in func (155 endpoints, TNS -2.593 ns, open), met at TT and FF and in shift; hold met at every corner in both modes (+1.5 ps at FF); 3 slew pins at `SS_aged` (125.9 ps against 120, open), none at TT or FF | run 12, ECO stage of d224d87 then the final stage, `signoff` (slack, electrical) |
