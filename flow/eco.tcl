@@ -7,8 +7,8 @@
 # extracts the routed wires and reads setup, hold and slew; with none missed it writes the
 # routed database unchanged. Otherwise a round steps up clock gates and clock buffers whose
 # loads slew over the limit, repairs slew, setup and hold, legalizes only the new and changed
-# cells, and routes only the nets whose pins changed, keeping every other wire. It then extracts again and reads setup,
-# hold and slew. Repair judges a net that it has just made without parasitics (EST-0027), which
+# cells, and routes only the nets on changed cells and their neighbours, keeping every other
+# wire. It then extracts again and reads setup, hold and slew. Repair judges a net that it has just made without parasitics (EST-0027), which
 # in run 12 turned -5.8 ps into -37.1 ps once routed, so a round that leaves misses on its own
 # extraction is followed by another, in which those nets carry extracted wire.
 # One round runs in one session: in a second round in the same session, design repair stopped
@@ -70,6 +70,14 @@ proc violation_count {} {
 # time, ICGx4 to ICGx5 to ICGx6p67DC to ICGx8DC, in the same threshold flavour.
 set ::gate_steps {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 set ::buffer_steps {BUFx8 BUFx12f BUFx16f}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 proc sta_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
@@ -209,12 +217,7 @@ if {[violation_count]} {
       if {[$net getSigType] ne "CLOCK"} {
         continue
       }
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
+      set driver [net_driver $net]
       if {$driver eq ""} {
         continue
       }
@@ -249,12 +252,7 @@ if {[violation_count]} {
   set buffered 0
   dict for {name entry} [weak_nets] {
     lassign $entry net pin slew
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       eco_log "left: $pin at $slew ps, net $name has no cell driver"
       continue
@@ -295,14 +293,14 @@ if {[violation_count]} {
   # Only the nets on new, resized or moved cells and on their neighbours lose their wires, and
   # the router keeps every other wire.
   set touched [dict create]
-  set changed 0
+  set changed_insts {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_insts $name]
         && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       continue
     }
-    incr changed
+    lappend changed_insts $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -318,12 +316,7 @@ if {[violation_count]} {
   set bin [expr {5 * $dbu}]
   set margin $dbu
   set bins [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_insts $name]
-        && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
+  foreach inst $changed_insts {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $margin}]
     set y0 [expr {[$box yMin] - $margin}]
@@ -369,6 +362,7 @@ if {[violation_count]} {
       odb::dbWire_destroy $wire
     }
   }
+  set changed [llength $changed_insts]
   eco_log "round $round: $changed new or changed instances, [dict size $touched] nets rerouted\
     ($neighbours of them on neighbouring cells)"
 
