@@ -7,8 +7,8 @@
 # extracts the routed wires and reads setup, hold and slew; with none missed it writes the
 # routed database unchanged. Otherwise a round steps up clock gates and clock buffers whose
 # loads slew over the limit, repairs slew, setup and hold, legalizes only the new and changed
-# cells, and routes only the nets on changed cells and their neighbours, keeping every other
-# wire. It then extracts again and reads setup, hold and slew. Repair judges a net that it has just made without parasitics (EST-0027), which
+# cells, with a free site on each side of each new cell, and routes only the nets on changed
+# cells, keeping every other wire. It then extracts again and reads setup, hold and slew. Repair judges a net that it has just made without parasitics (EST-0027), which
 # in run 12 turned -5.8 ps into -37.1 ps once routed, so a round that leaves misses on its own
 # extraction is followed by another, in which those nets carry extracted wire.
 # One round runs in one session: in a second round in the same session, design repair stopped
@@ -242,8 +242,11 @@ if {[violation_count]} {
   report_state "round $round: after $buffers_stepped clock-buffer steps"
 
   # slew, capacitance and fanout with the test enables free, as in the clock-tree stage
+  # A margin of 5%: the nets that keep their wires are judged on their extraction, so a margin
+  # serves only the nets that the stage makes. On run 15 a margin of 20% found 342 slew
+  # violations where the stage's count read 21, and inserted 431 buffers on 330 nets.
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 5 -cap_margin 5
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   report_state "round $round: after design repair"
 
@@ -284,14 +287,38 @@ if {[violation_count]} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  # A new cell keeps one free site on each side, so that it abuts no cell whose wires stay. In
+  # run 15's first attempt the router stopped in its third iteration with DRT-1231 (no access
+  # point) on the D pin of an untouched flop that a new cell abutted; the second attempt
+  # rerouted the nets of all cells within 1 um of a changed cell instead (31,111 nets), and its
+  # first iteration took 38 min and left 40,352 violations.
+  set new_insts {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before_insts [$inst getName]]} {
+      lappend new_insts [$inst getName]
+    }
+  }
+  # Where the free sites are too few for that (DPL-0036, seen on the platform's gcd for 2 of 19
+  # hold buffers), the new cells are placed again without the free sites.
+  if {[llength $new_insts]} {
+    set_placement_padding -instances [get_cells $new_insts] -left 1 -right 1
+  }
+  if {[catch {detailed_placement} message]} {
+    eco_log "round $round: placement with a free site beside each new cell failed ($message):\
+      placed again without"
+    set_placement_padding -instances [get_cells $new_insts] -left 0 -right 0
+    detailed_placement
+  }
+  if {[llength $new_insts]} {
+    set_placement_padding -instances [get_cells $new_insts] -left 0 -right 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement
 
-  # Only the nets on new, resized or moved cells and on their neighbours lose their wires, and
-  # the router keeps every other wire.
+  # Only the nets on new, resized or moved cells lose their wires, and the router keeps every
+  # other wire.
   set touched [dict create]
   set changed_insts {}
   foreach inst [$block getInsts] {
@@ -309,53 +336,6 @@ if {[violation_count]} {
     }
   }
 
-  # neighbours of changed cells
-  # In run 15 the router stopped after an hour with DRT-1231 (no access point) on the D pin of a
-  # flop beside a new cell, whose net had kept its wire. The signal nets of every cell within
-  # 1 um of a new, resized or moved cell therefore lose their wires as well.
-  set bin [expr {5 * $dbu}]
-  set margin $dbu
-  set bins [dict create]
-  foreach inst $changed_insts {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-        dict lappend bins "$bx,$by" [list $x0 $y0 $x1 $y1]
-      }
-    }
-  }
-  set neighbours 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]"
-    if {![dict exists $bins $key]} {
-      continue
-    }
-    set near 0
-    foreach area [dict get $bins $key] {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
-          && ![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] $net
-        incr neighbours
-      }
-    }
-  }
-
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -363,8 +343,8 @@ if {[violation_count]} {
     }
   }
   set changed [llength $changed_insts]
-  eco_log "round $round: $changed new or changed instances, [dict size $touched] nets rerouted\
-    ($neighbours of them on neighbouring cells)"
+  eco_log "round $round: $changed new or changed instances ([llength $new_insts] new),\
+    [dict size $touched] nets rerouted"
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   # With nothing changed, the router is not run: each run of it takes minutes per 10,000 cells
