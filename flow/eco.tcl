@@ -66,10 +66,79 @@ proc violation_count {} {
 
 # clock gates
 # Run 10's routed extraction read the flop clock pins behind ICGx4 gate copies of up to 16
-# flops at up to 66 ps against 60. A gate whose loads slew over 55 ps steps up a drive at a
+# flops at up to 66 ps against 60. A gate whose loads slew over the round's step (below) steps up a drive at a
 # time, ICGx4 to ICGx5 to ICGx6p67DC to ICGx8DC, in the same threshold flavour.
 set ::gate_steps {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 set ::buffer_steps {BUFx8 BUFx12f BUFx16f}
+set ::flavour_steps {R L SL}
+# The first round steps clock cells at 55 ps against the 60 ps clock limit of func.sdc and repairs
+# with margins, since it routes anew the nets that it makes. A later round reads wires that are
+# extracted and kept, so it changes only what misses: it steps at the limit, repairs with no
+# margin, and steps a clock cell's threshold flavour (R to L to SL) before its drive, since a
+# flavour keeps the footprint and so every wire. Run 15's first round ended with 4 gate-copy clock
+# inputs at 60.3 to 60.6 ps behind one BUFx12f, with setup +4.46 ps and hold +3.43 ps.
+if {$round == 1} {
+  set ::step_slew 55.0
+  set slew_margin 5
+  set setup_margin 10
+  set hold_margin 5
+} else {
+  set ::step_slew 60.0
+  set slew_margin 0
+  set setup_margin 0
+  set hold_margin 0
+}
+
+# the next master for a clock cell of the given size, or "" at the last step; only masters that
+# the database holds (the platform's gcd loads the R flavour alone)
+proc next_step {size flavour steps} {
+  if {$::round > 1} {
+    set index [lsearch -exact $::flavour_steps $flavour]
+    set next "${size}_ASAP7_75t_[lindex $::flavour_steps $index+1]"
+    if {$index >= 0 && $index < [llength $::flavour_steps] - 1
+        && [[ord::get_db] findMaster $next] ne "NULL"} {
+      return $next
+    }
+  }
+  set index [lsearch -exact $steps $size]
+  set next "[lindex $steps $index+1]_ASAP7_75t_$flavour"
+  if {$index < 0 || $index == [llength $steps] - 1 || [[ord::get_db] findMaster $next] eq "NULL"} {
+    return ""
+  }
+  return $next
+}
+
+# size, pin shapes and obstructions of a master: two masters with the same footprint are placed
+# and routed alike, so a swap between them keeps the cell's wires
+proc footprint {name} {
+  if {![info exists ::footprints($name)]} {
+    set master [[ord::get_db] findMaster $name]
+    set text "[$master getWidth] [$master getHeight]"
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          append text " [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      append text " obs [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    set ::footprints($name) $text
+  }
+  return $::footprints($name)
+}
+
+# whether an instance kept its place and footprint since the start of the round
+proc unchanged {inst} {
+  set name [$inst getName]
+  if {![dict exists $::before_insts $name]} {
+    return 0
+  }
+  lassign [dict get $::before_insts $name] master location
+  return [expr {$location eq [$inst getLocation]
+    && [footprint $master] eq [footprint [[$inst getMaster] getName]]}]
+}
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -177,9 +246,9 @@ if {![violation_count]} {
 
 if {[violation_count]} {
   # master and location of every instance
-  set before_insts [dict create]
+  set ::before_insts [dict create]
   foreach inst [$block getInsts] {
-    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set ::before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   remove_fillers
   global_route -start_incremental
@@ -192,14 +261,14 @@ if {[violation_count]} {
       continue
     }
     set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL" || [worst_load_slew $net] <= 55.0} {
+    if {$net eq "NULL" || [worst_load_slew $net] <= $::step_slew} {
       continue
     }
-    set index [lsearch -exact $::gate_steps $size]
-    if {$index < 0 || $index == [llength $::gate_steps] - 1} {
+    set next [next_step $size $flavour $::gate_steps]
+    if {$next eq ""} {
       continue
     }
-    $inst swapMaster [[ord::get_db] findMaster "[lindex $::gate_steps $index+1]_ASAP7_75t_$flavour"]
+    $inst swapMaster [[ord::get_db] findMaster $next]
     incr gates_stepped
   }
   report_state "round $round: after $gates_stepped clock-gate steps"
@@ -208,7 +277,8 @@ if {[violation_count]} {
   # Run 15's routed extraction read the clock inputs of gate copies at up to 92.7 ps against
   # 60 ps at SS_aged, on 27 leaf nets of the register tree, each a BUFx8 driving eight gate
   # copies that the tree stage had stepped up to ICGx5 and ICGx6p67DC. A clock buffer whose loads
-  # slew over 55 ps steps up a drive at a time, BUFx8 to BUFx12f to BUFx16f. Clock nets and
+  # slew over the round's step steps up a drive at a time, BUFx8 to BUFx12f to BUFx16f (in a later
+  # round its flavour first). Clock nets and
   # their buffers are dont-touch for repair, so the swap clears and restores the flag.
   set buffers_stepped 0
   for {set pass 1} {$pass <= 2} {incr pass} {
@@ -224,13 +294,13 @@ if {[violation_count]} {
       if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size flavour]} {
         continue
       }
-      set index [lsearch -exact $::buffer_steps $size]
-      if {$index < 0 || $index == [llength $::buffer_steps] - 1 || [worst_load_slew $net] <= 55.0} {
+      set next [next_step $size $flavour $::buffer_steps]
+      if {$next eq "" || [worst_load_slew $net] <= $::step_slew} {
         continue
       }
       set dont_touch [$driver isDoNotTouch]
       $driver setDoNotTouch 0
-      $driver swapMaster [[ord::get_db] findMaster "[lindex $::buffer_steps $index+1]_ASAP7_75t_$flavour"]
+      $driver swapMaster [[ord::get_db] findMaster $next]
       $driver setDoNotTouch $dont_touch
       incr stepped
     }
@@ -242,11 +312,11 @@ if {[violation_count]} {
   report_state "round $round: after $buffers_stepped clock-buffer steps"
 
   # slew, capacitance and fanout with the test enables free, as in the clock-tree stage
-  # A margin of 5%: the nets that keep their wires are judged on their extraction, so a margin
+  # A margin of 5% in the first round: the nets that keep their wires are judged on their extraction, so a margin
   # serves only the nets that the stage makes. On run 15 a margin of 20% found 342 slew
   # violations where the stage's count read 21, and inserted 431 buffers on 330 nets.
   unset_case_analysis [get_ports {scan_en test_mode}]
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   report_state "round $round: after design repair"
 
@@ -268,21 +338,15 @@ if {[violation_count]} {
     eco_log "buffered $name ($pin at $slew ps, driver [[$driver getMaster] getName])"
   }
   report_state "round $round: after $buffered buffers at weak drivers"
-  repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   report_state "round $round: after setup repair"
-  repair_timing -hold -hold_margin 5 -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -repair_tns 100
   report_state "round $round: after hold repair"
 
   # legalize new and changed cells only
   set locked {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_insts $name]} {
-      continue
-    }
-    lassign [dict get $before_insts $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[unchanged $inst] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -294,7 +358,7 @@ if {[violation_count]} {
   # first iteration took 38 min and left 40,352 violations.
   set new_insts {}
   foreach inst [$block getInsts] {
-    if {![dict exists $before_insts [$inst getName]]} {
+    if {![dict exists $::before_insts [$inst getName]]} {
       lappend new_insts [$inst getName]
     }
   }
@@ -317,14 +381,12 @@ if {[violation_count]} {
   }
   check_placement
 
-  # Only the nets on new, resized or moved cells lose their wires, and the router keeps every
-  # other wire.
+  # Only the nets on new, moved or resized cells lose their wires (a swap to a master of the same
+  # footprint is not a change), and the router keeps every other wire.
   set touched [dict create]
   set changed_insts {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_insts $name]
-        && [dict get $before_insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[unchanged $inst]} {
       continue
     }
     lappend changed_insts $inst
