@@ -89,20 +89,19 @@ if {$round == 1} {
   set hold_margin 0
 }
 
-# the next master for a clock cell of the given size, or "" at the last step; only masters that
-# the database holds (the platform's gcd loads the R flavour alone)
-proc next_step {size flavour steps} {
-  if {$::round > 1} {
+# the next master for a clock cell of the given size, or "" at the last step: mode flavour steps
+# the threshold flavour (R to L to SL), mode drive the drive; only masters that the database
+# holds (the platform's gcd loads the R flavour alone)
+proc next_step {size flavour steps mode} {
+  if {$mode eq "flavour"} {
     set index [lsearch -exact $::flavour_steps $flavour]
     set next "${size}_ASAP7_75t_[lindex $::flavour_steps $index+1]"
-    if {$index >= 0 && $index < [llength $::flavour_steps] - 1
-        && [[ord::get_db] findMaster $next] ne "NULL"} {
-      return $next
-    }
+  } else {
+    set index [lsearch -exact $steps $size]
+    set next "[lindex $steps $index+1]_ASAP7_75t_$flavour"
   }
-  set index [lsearch -exact $steps $size]
-  set next "[lindex $steps $index+1]_ASAP7_75t_$flavour"
-  if {$index < 0 || $index == [llength $steps] - 1 || [[ord::get_db] findMaster $next] eq "NULL"} {
+  set last [expr {[llength [expr {$mode eq "flavour" ? $::flavour_steps : $steps}]] - 1}]
+  if {$index < 0 || $index == $last || [[ord::get_db] findMaster $next] eq "NULL"} {
     return ""
   }
   return $next
@@ -235,6 +234,69 @@ proc route_detail {route_args} {
   }
 }
 
+# clock-cell steps: mode drive steps the drive, mode flavour the threshold flavour
+proc step_clock_cells {mode} {
+  set block [ord::get_db_block]
+  set label [expr {$mode eq "drive" ? "steps" : "flavour steps"}]
+  # clock gates
+  set gates_stepped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICGx[0-9p]+(?:DC)?)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || [worst_load_slew $net] <= $::step_slew} {
+      continue
+    }
+    set next [next_step $size $flavour $::gate_steps $mode]
+    if {$next eq ""} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    incr gates_stepped
+  }
+  report_state "round $::round: after $gates_stepped clock-gate $label"
+
+  # clock buffers
+  # Run 15's routed extraction read the clock inputs of gate copies at up to 92.7 ps against
+  # 60 ps at SS_aged, on 27 leaf nets of the register tree, each a BUFx8 driving eight gate
+  # copies that the tree stage had stepped up to ICGx5 and ICGx6p67DC. A clock buffer whose loads
+  # slew over the round's step steps up a drive at a time, BUFx8 to BUFx12f to BUFx16f (in a later
+  # round its flavour first). Clock nets and their buffers are dont-touch for repair, so the swap
+  # clears and restores the flag.
+  set buffers_stepped 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set stepped 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size flavour]} {
+        continue
+      }
+      set next [next_step $size $flavour $::buffer_steps $mode]
+      if {$next eq "" || [worst_load_slew $net] <= $::step_slew} {
+        continue
+      }
+      set dont_touch [$driver isDoNotTouch]
+      $driver setDoNotTouch 0
+      $driver swapMaster [[ord::get_db] findMaster $next]
+      $driver setDoNotTouch $dont_touch
+      incr stepped
+    }
+    incr buffers_stepped $stepped
+    if {!$stepped} {
+      break
+    }
+  }
+  report_state "round $::round: after $buffers_stepped clock-buffer $label"
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 30 -verbose 1]
 eco_log "round $round: start, [llength [$block getInsts]] instances"
@@ -250,66 +312,16 @@ if {[violation_count]} {
   foreach inst [$block getInsts] {
     dict set ::before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+  # A flavour step keeps the footprint, so it is made before the incremental global route: a
+  # swap inside it marks the cell's nets for a new global route, which took their detailed wires
+  # (run 15's second round: "the design has unrouted nets" after one flavour step and no other
+  # change).
+  if {$round > 1} {
+    step_clock_cells flavour
+  }
   remove_fillers
   global_route -start_incremental
-
-  # clock gates
-  set gates_stepped 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(ICGx[0-9p]+(?:DC)?)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
-      continue
-    }
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL" || [worst_load_slew $net] <= $::step_slew} {
-      continue
-    }
-    set next [next_step $size $flavour $::gate_steps]
-    if {$next eq ""} {
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster $next]
-    incr gates_stepped
-  }
-  report_state "round $round: after $gates_stepped clock-gate steps"
-
-  # clock buffers
-  # Run 15's routed extraction read the clock inputs of gate copies at up to 92.7 ps against
-  # 60 ps at SS_aged, on 27 leaf nets of the register tree, each a BUFx8 driving eight gate
-  # copies that the tree stage had stepped up to ICGx5 and ICGx6p67DC. A clock buffer whose loads
-  # slew over the round's step steps up a drive at a time, BUFx8 to BUFx12f to BUFx16f (in a later
-  # round its flavour first). Clock nets and
-  # their buffers are dont-touch for repair, so the swap clears and restores the flag.
-  set buffers_stepped 0
-  for {set pass 1} {$pass <= 2} {incr pass} {
-    set stepped 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} {
-        continue
-      }
-      set driver [net_driver $net]
-      if {$driver eq ""} {
-        continue
-      }
-      if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size flavour]} {
-        continue
-      }
-      set next [next_step $size $flavour $::buffer_steps]
-      if {$next eq "" || [worst_load_slew $net] <= $::step_slew} {
-        continue
-      }
-      set dont_touch [$driver isDoNotTouch]
-      $driver setDoNotTouch 0
-      $driver swapMaster [[ord::get_db] findMaster $next]
-      $driver setDoNotTouch $dont_touch
-      incr stepped
-    }
-    incr buffers_stepped $stepped
-    if {!$stepped} {
-      break
-    }
-  }
-  report_state "round $round: after $buffers_stepped clock-buffer steps"
+  step_clock_cells drive
 
   # slew, capacitance and fanout with the test enables free, as in the clock-tree stage
   # A margin of 5% in the first round: the nets that keep their wires are judged on their extraction, so a margin
