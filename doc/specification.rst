@@ -1449,13 +1449,19 @@ detailed router stop with DRT-0206 on the platform's gcd. One extraction serves 
 the flow. When setup, hold and slew are met on it, the routed database passes on unchanged.
 
 Otherwise a clock gate whose flop clock pins slew over 55 ps is stepped up one drive at a time
-(``ICGx4`` to ``ICGx5``, ``ICGx6p67DC`` and then ``ICGx8DC``). Slew is then repaired to 20% under
-the limit with the test enables free, setup to 10 ps and hold to 5 ps of margin. Only new and
-changed cells are legalized, and the cells around them stay where they are. Only the nets on new,
-resized or moved cells lose their wires and are routed again, globally and in detail, and every
-other wire is kept. The result is extracted again and read. Repair judges a net it has just made
-by wire load models, so when misses remain, the stage runs a second round in a new session, in
-which those nets carry extracted wire.
+(``ICGx4`` to ``ICGx5``, ``ICGx6p67DC`` and then ``ICGx8DC``), and so is a clock buffer whose
+loads slew over 55 ps (``BUFx8`` to ``BUFx12f`` and then ``BUFx16f``). Slew is then repaired to
+5% under the limit with the test enables free, setup to 10 ps and hold to 5 ps of margin. Only
+new and changed cells are legalized, each new cell with one free site on either side so that it
+abuts no cell whose wires stay, and the cells around them stay where they are. Only the nets on
+new, resized or moved cells lose their wires and are routed again, globally and in detail, and
+every other wire is kept. The result is extracted again and read.
+
+Repair judges a net it has just made by wire load models, so when misses remain, the stage runs a
+second round in a new session, in which those nets carry extracted wire. That round changes only
+what misses: clock cells are stepped at the limit (60 ps), repair has no margin, and a clock cell
+first takes a faster threshold flavour of the same footprint (R to L to SL), which keeps every
+wire, so that a round without other changes writes the database without routing.
 
 Libraries and grade
 -------------------

@@ -4,7 +4,8 @@ Run 15: rebuild of the frozen RTL of 31688c7
 Run 15 rebuilds the frozen RTL of 31688c7 from committed files, with the flow of e961806 from the
 clock tree on (the placement scripts are those of 31688c7, unchanged in e961806). It ran at 8
 threads in a checkout of its own, and at 13 threads from detailed routing on. At this record it
-had been routed in detail, and the ECO stage was running again after its first attempt stopped.
+has been through the ECO stage (two rounds) and the final stage, and its whole ``signoff`` run
+(``make signoff``) is recorded in ``r15_signoff.rst``.
 
 Synthesis gives 151,831 cells, against 151,383 for 6ffa902 (run 14). The floorplan keeps the
 frozen die at 46.20% starting utilization. Placement took 40 min and ended 5.99 ps short with
@@ -156,12 +157,71 @@ attempt routed only the 1,745 nets of the 934 changed cells, and the router stop
 
     [ERROR DRT-1231] Pin g_port\[5\].u_port_ingress/beat0_flit\[38\]$_DFF_P_/D does not have access point
 
-The pin belongs to a flop beside a new cell, and its net had kept its wire. The stage now also
-removes the wires of the signal nets on every cell within 1 um of a changed cell, and starts the
-route again with the reported net unrouted if DRT-1231 comes back. The second attempt reroutes
-31,111 nets, 29,366 of them on neighbouring cells. On the platform's gcd the same stage ran
-clean, which also showed that an extraction in the routing session makes the router fail
-(DRT-0206), so extraction runs in a process of its own.
+The pin belongs to an untouched flop that a new cell abutted. The second attempt (98d6917) also
+removed the wires of the signal nets on every cell within 1 um of a changed cell, 31,111 nets in
+all; its router took 38 min for its first iteration and left 40,352 violations, and it was
+stopped. On the platform's gcd the same stage ran clean, which also showed that an extraction in
+the routing session makes the router fail (DRT-0206), so extraction runs in a process of its own.
+
+The third attempt (07e4c45, and f8c91a5 for its second round) reroutes only the nets of changed
+cells again, and keeps one free site on each side of every new cell, so that no new cell abuts a
+cell whose wires stay. Design repair used a margin of 5% in place of 20%: the nets that keep
+their wires are judged on their extraction, and a margin of 20% had put 431 buffers on 330 nets
+for 18 pins over the limit. The first round, at 13 threads beside a partial ``signoff`` run at 2
+jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the third attempt
+     - Setup WNS
+     - Hold WNS
+     - Slew violations
+   * - Routed and extracted
+     - +20.94 ps
+     - -2.78 ps
+     - 207
+   * - 41 clock-buffer steps
+     - +20.94 ps
+     - -8.53 ps
+     - 21
+   * - Design repair (24 nets found at 5%, 25 buffers) and one buffer at a weak driver
+     - +20.94 ps
+     - -8.53 ps
+     - 2
+   * - Hold repair (302 endpoints, 433 buffers)
+     - +13.16 ps
+     - +5.02 ps
+     - 2
+   * - Routed and extracted (495 changed cells, 459 of them new; 979 nets rerouted)
+     - +4.46 ps
+     - +3.43 ps
+     - 4
+
+Every new cell found its free sites. The router took 22 min for pin access and 54 min for five
+iterations (1,313, 115, 104, 1 and 0 violations), 33.5 GB at its peak. The four pins left were
+gate-copy clock inputs at 60.3 to 60.6 ps behind ``clkbuf_leaf_215_clk``, a ``BUFx12f_ASAP7_75t_L``
+driving eight gate copies in ``g_stop[4]``'s request queue 1::
+
+    g_stop[4].g_slice.u_slice_if/g_request_queue[1].g_entry[0].u_entry_gate/u_icg_copy_2351/CLK   60.0   60.6   -0.6 (VIOLATED)
+
+A second round changes only what misses (f8c91a5): it steps clock cells at the 60 ps limit, with
+no repair margins, and a clock cell first takes a faster threshold flavour of the same footprint,
+which keeps its wires. Its first version made the flavour step inside the incremental global
+route, which took the two nets' detailed wires and stopped the round with "the design has
+unrouted nets"; the routed database read ``design_is_routed`` 1 through the same global-route
+window without the swap, and after the swap alone. The flavour step now comes first. The second
+round stepped that buffer to ``BUFx12f_ASAP7_75t_SL``, changed nothing else, and wrote the
+database without routing::
+
+    eco: 08:39:38 round 2: after 1 clock-buffer flavour steps: setup WNS 4.46 ps, TNS 0.0 ps, hold WNS 3.43 ps, slew violations 0
+    eco: 08:42:14 round 2: 0 new or changed instances (0 new), 0 nets rerouted
+    eco: 08:46:17 round 2: routed and extracted: setup WNS 4.46 ps, TNS 0.0 ps, hold WNS 3.43 ps, slew violations 0
+
+The first round ran under the script of 07e4c45 and the second under f8c91a5. The first round of
+f8c91a5 makes the same changes as 07e4c45's, since that round made no swap between masters of one
+footprint, where the two differ; the stage's stamp was written for f8c91a5 by hand, as the
+Makefile writes it, and the final stage then ran from ``make final``.
 
 Sign-off timing of the routed layout
 ------------------------------------
@@ -195,7 +255,5 @@ The implementation report on the same database::
 What is open
 ------------
 
-The ECO stage's second attempt (98d6917) reroutes 31,111 nets, and its router had ended its first
-iteration with 40,352 violations when this record was written, and it had not finished. No
-final database after the ECO, no whole ``signoff`` run, no ``make signoff`` and no release run
-exist for run 15. The trunk below M6 (467.3 um on 176 nets) has no fix yet.
+The whole ``signoff`` run of the final database is recorded in ``r15_signoff.rst``. The trunk
+below M6 (467.3 um on 176 nets before the ECO) has no fix yet.
