@@ -12,15 +12,17 @@ if ! step final make final; then
   exit 1
 fi
 
-# The whole signoff run takes hours, so the views and the project's own checks run beside it on
-# the cores that it leaves. RECORD=1 makes it write its figures to runs/signoff.csv.
+# the hand-off views first: signoff's rebuilt check compares the committed views with these
+step views make -j 4 views
+
+# The whole signoff run takes hours, so the project's own checks run beside it on the cores that
+# it leaves. RECORD=1 makes it write its figures to runs/signoff.csv.
 record=()
 if [ "${RECORD:-0}" = 1 ]; then
   record=(--record)
 fi
 step_background signoff signoff run signoff/faaborg_xbar.toml -j "${SIGNOFF_JOBS:-10}" "${record[@]}" --out build/signoff/full
 
-step views make -j 4 views
 step views_check make views-check
 step views_refuses make views-refuses
 step clock_wires make clock-wires ROUTED_ODB=$routed
