@@ -13,7 +13,10 @@ RTL := rtl/xbar_pkg.sv $(filter-out rtl/xbar_pkg.sv,$(sort $(wildcard rtl/*.sv))
 all: place
 
 # A stage reruns when the content of its inputs changes: each .sum file is rewritten only when
-# the hashes it lists differ, and the stage's output depends on that file.
+# the hashes it lists differ, and the stage's output depends on that file. Inputs are named by
+# relative paths, since a stamp that names an absolute path differs in every checkout (the
+# floorplan's named the synthesized database under $(CURDIR), and a clean clone beside run 15's
+# checkout, sharing its build folder, started the flow again from the floorplan).
 define content_stamp
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
@@ -63,7 +66,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.py flow/fastroute.tcl flow/post_floorplan.tc
 floorplan: $(OUT)/floorplan.odb
 
 $(STAMPS)/floorplan.sum: $(OUT)/synth.v FORCE
-	$(call content_stamp,$(ORFS_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) flow/config.mk)
+	$(call content_stamp,$(BUILD)/flow/results/asap7/$(DESIGN)/base/1_synth.odb $(FLOORPLAN_SCRIPTS) flow/config.mk)
 
 $(OUT)/floorplan.odb: $(STAMPS)/floorplan.sum
 	openroad -python -no_splash flow/floorplan.py --odb $(ORFS_RESULTS)/1_synth.odb --out $(BUILD)/floorplan
