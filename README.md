@@ -157,9 +157,10 @@ checks, each of which is also shown refusing a bad input:
 `make place` builds from the RTL to the placed database under `build/`. Stages rerun when the
 content of their inputs changes. `make route` routes in detail, `make eco` runs the ECO stage on
 the routed database (`flow/eco.tcl`: it passes a database that misses nothing on unchanged, and
-otherwise repairs and reroutes only the nets of changed cells and their neighbours), and
+otherwise repairs and reroutes only the nets of changed cells, and a second round changes only
+what still misses), and
 `make final` takes its result (`FINAL_INPUT` in the Makefile; give
 `FINAL_INPUT=build/faaborg_xbar/routed.odb` on the command line to finish the routed database
-without it). `make signoff` brings the layout up to date and then runs the whole `signoff` run in
-the background beside the views and the own checks (`SIGNOFF_JOBS`, 10 when unset; `RECORD=1`
+without it). `make signoff` brings the layout and the views up to date and then runs the whole
+`signoff` run in the background beside the own checks (`SIGNOFF_JOBS`, 10 when unset; `RECORD=1`
 makes that run write `runs/signoff.csv`).
