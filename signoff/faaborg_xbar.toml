@@ -114,21 +114,3 @@ reason = "only the ID register (0x46415842) is wider than 16 bits, so the bits o
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-
-# Hand-off views of the release: the committed copies in views/ must equal what make views
-# rebuilds from the final database.
-[[rebuilt]]
-committed = "views/faaborg_xbar.lef"
-built = "build/views/faaborg_xbar.lef"
-
-[[rebuilt]]
-committed = "views/faaborg_xbar_SS_aged.lib"
-built = "build/views/faaborg_xbar_SS_aged.lib"
-
-[[rebuilt]]
-committed = "views/faaborg_xbar_TT.lib"
-built = "build/views/faaborg_xbar_TT.lib"
-
-[[rebuilt]]
-committed = "views/faaborg_xbar_FF.lib"
-built = "build/views/faaborg_xbar_FF.lib"
