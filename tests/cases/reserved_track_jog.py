@@ -48,21 +48,22 @@ if routed:
 pathlib.Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
 odb.write_db(db, arguments.out)
 
+# Without --abstract the script ends here. It ends by falling through, not by SystemExit, which
+# openroad -python reports as an error with a nonzero exit (make views-refuses on run 15).
 if arguments.abstract is None:
     print(f"reserved_track_jog: {net.getName()} jogs on M7 from x {x_start / dbu:.3f} to {x_end / dbu:.3f} um "
           f"at y {y / dbu:.3f} um, in {arguments.out}")
-    raise SystemExit(0)
+else:
+    # the same jog as an M7 obstruction of the abstract
+    half = layer.getWidth() / 2
+    rect = (f"        RECT {(x_start - half) / dbu:.4f} {(y - half) / dbu:.4f} "
+            f"{(x_end + half) / dbu:.4f} {(y + half) / dbu:.4f} ;")
+    text = pathlib.Path(arguments.abstract).read_text()
+    obstructions = re.search(r"^\s*OBS\s*$", text, re.MULTILINE)
+    if obstructions is None:
+        raise SystemExit(f"reserved_track_jog: no OBS in {arguments.abstract}")
+    text = text[:obstructions.end()] + "\n      LAYER M7 ;\n" + rect + text[obstructions.end():]
+    pathlib.Path(arguments.lef).write_text(text)
 
-# the same jog as an M7 obstruction of the abstract
-half = layer.getWidth() / 2
-rect = (f"        RECT {(x_start - half) / dbu:.4f} {(y - half) / dbu:.4f} "
-        f"{(x_end + half) / dbu:.4f} {(y + half) / dbu:.4f} ;")
-text = pathlib.Path(arguments.abstract).read_text()
-obstructions = re.search(r"^\s*OBS\s*$", text, re.MULTILINE)
-if obstructions is None:
-    raise SystemExit(f"reserved_track_jog: no OBS in {arguments.abstract}")
-text = text[:obstructions.end()] + "\n      LAYER M7 ;\n" + rect + text[obstructions.end():]
-pathlib.Path(arguments.lef).write_text(text)
-
-print(f"reserved_track_jog: {net.getName()} jogs on M7 from x {x_start / dbu:.3f} to {x_end / dbu:.3f} um "
-      f"at y {y / dbu:.3f} um, in {arguments.out} and {arguments.lef}")
+    print(f"reserved_track_jog: {net.getName()} jogs on M7 from x {x_start / dbu:.3f} to {x_end / dbu:.3f} um "
+          f"at y {y / dbu:.3f} um, in {arguments.out} and {arguments.lef}")
