@@ -8,24 +8,21 @@ level, `faaborg_xbar`, in ASAP7 at 1066.7 MHz (937.5 ps) on aged slow-corner lib
 ![Routed layout of run 15 (frozen RTL of 31688c7), before its ECO stage](runs/r15_routed.png)
 
 **Status: not signed off, and release 1.0 has not been made.** The frozen RTL of 31688c7 was
-rebuilt from committed files as run 15 (`runs/r15_rebuild.rst`) and routed in detail without a
-violation (1 h 26 min at 13 threads, 1.51 m of wire). The layout has not yet been through the ECO
-stage to a final database, so no whole `signoff` run, `make signoff` or release run exists for it.
-The last whole `signoff` run is run 10's (RTL of 1818264), which ended SIGNOFF FAIL
-(`runs/r10_signoff_whole.txt`).
-
-On its own extraction, the routed run 15 reads setup +20.94 ps and hold -2.78 ps, and 207 pins
-over their slew limit, 186 of them clock inputs of gate copies (up to 92.7 ps against 60 ps at
-`SS_aged`) behind `BUFx8` leaf buffers that the tree stage left at their size. The ECO stage now
-steps those buffers up, repairs slew and hold, and routes only the nets of changed cells and their
-neighbours. Its first attempt reached setup +13.16 ps, hold +5.02 ps and 2 slew pins before
-routing, and then the router stopped with DRT-1231 on an untouched neighbour's pin. The second
-attempt, which also reroutes the neighbours' nets, was running at this commit. Read by
-`signoff` (slack, electrical, clocks) through the final stage without the ECO, the routed layout
-meets setup and hold at every corner in both modes, and misses slew on 207 pins at `SS_aged` and
-7 at TT and FF. The clock trunk
-still runs below M6 beyond pin access on the routed layout (467.3 um on 176 of 713 trunk nets),
-although its global-route guides keep to M6 and M7.
+rebuilt from committed files as run 15 (`runs/r15_rebuild.rst`), routed in detail without a
+violation, and taken through the ECO stage (two rounds: 433 hold buffers, 25 slew buffers and 41
+clock-buffer steps routed clean in one incremental route, then one threshold-flavour step without a
+route) and the final stage. On the stage's own extraction the final layout reads setup +4.46 ps,
+hold +3.43 ps and no slew violation. `make signoff` ran on a clean clone of dabad0f with
+the build folder of run 15 (`runs/r15_signoff.rst`): in its whole `signoff` run, slack (42 of 42
+items: setup and hold met at `SS_aged`, TT and FF in both modes), clocks (16 of 16), drc, lvs,
+equiv, rtl, gatesim, power, ir, sdc, constrained, exceptions and the function checks pass;
+electrical's only failing item is its own pending row, which the layout no longer needs (removed
+after the run). The run had not ended when this commit was made, so its verdict and the record are
+not here. Own checks: scan shift, reset, reserved tracks, implementation report (clock slew
+55.1 ps at `SS_aged`, none over 60 ps) and the refusal cases pass; the clock trunk still runs below
+M6 beyond pin access (473.3 um on 180 of 713 trunk nets), and the timing models differ from the
+block's timing at the outputs by up to 11.8 ps (`make views-check` fails), so no view is committed
+yet.
 
 The RTL changed three times after run 10, each for a reported reason, and is frozen at 31688c7
 (specification, section "RTL freeze"). Each unit takes the fabric reset through a one-flop
@@ -40,8 +37,9 @@ a review finding or a failing test.
 
 ## Release 1.0
 
-Not made. Release 1.0 is to be built from the final database of run 15 after its ECO stage, with
-`make signoff` on a clean checkout and then `signoff run --release`. Both verdicts and the views
+Not made. Release 1.0 is to be built from the final database of run 15, which now exists, with
+`make signoff` on a clean checkout and then `signoff run --release`, once the timing models agree
+with the block and the views are committed. Both verdicts and the views
 (`make views`, committed under `views/` for the abstract and the three Liberty models) will be
 named here with their commit.
 
@@ -61,9 +59,9 @@ named here with their commit.
 | placed setup WNS at `SS_aged`, func | within 47 ps of met at placement | -3.5 ps after repair (TNS -0.09 ns), -66.3 ps before | run 04, 6b75e3c |
 | placed setup WNS, frozen RTL | within 47 ps of met at placement | -3.3 ps after repair (TNS -9.8 ps), -71.5 ps before | CI of 033e6f6 |
 | setup and hold at global-route parasitics, after repair | met | setup +10.18 ps, hold +10.00 ps (505 endpoints under 10 ps before, 484 hold buffers); 769 slew buffers | run 15, 31688c7, flow e961806 |
-| clock trunk below M6 | none beyond pin access | global-route guides: 0.0 um on 713 trunk nets (met); routed: 467.3 um on 176 of 713 trunk nets (open), mostly short leaf nets into balancing buffers joined on M2 to M5 outside their M6 and M7 guides | run 15, `make clock-guides` and `make clock-wires` on the routed database |
+| clock trunk below M6 | none beyond pin access | global-route guides: 0.0 um on 713 trunk nets (met); final: 473.3 um on 180 of 713 trunk nets (open), mostly short leaf nets into balancing buffers joined on M2 to M5 outside their M6 and M7 guides | run 15, `make clock-guides`; `clock_wires.py` in `make signoff` |
 | setup and hold after the clock tree, `SS_aged`, func | met | setup +9.06 ps and hold +10.00 ps at placement parasitics (hold repaired to 10 ps) | run 15, 31688c7, flow e961806 |
-| routed setup and hold, both modes, every corner | met | met at `SS_aged`, TT and FF in func and shift (`slack` 42 of 43 items; the one failing item was the stale pending row, since removed); slew 207 pins at `SS_aged`, 7 at TT and FF (`electrical` open) | run 15, routed database through the final stage without the ECO, `signoff run --only slack,electrical,clocks` |
+| routed setup and hold, both modes, every corner | met | met at `SS_aged`, TT and FF in func and shift (`slack` 42 of 42 items); no slew, capacitance or fanout violation (`electrical`: every item but its stale pending row) | run 15 after the ECO stage, final database, whole `signoff` run of `make signoff` (dabad0f) |
 | routed setup and hold, run 10, both modes | met | setup -5.8 ps at `SS_aged` in func (1 endpoint, open), met elsewhere; hold met at every corner (+1.3 ps at FF) | run 10, flow 0d4a0e6, whole `signoff` run (slack) |
 | setup, hold and slew on the routed layout, flow extraction | met | setup +20.94 ps, hold -2.78 ps, 207 slew pins (186 gate-copy clock inputs); after the ECO's repair, before its route: +13.16 ps, +5.02 ps, 2 pins | run 15, ECO stage of f518eed (first attempt, stopped in its route by DRT-1231) |
 | routed setup, hold and slew after the ECO, final database | met | setup -37.1 ps at `SS_aged` in func (155 endpoints, TNS -2.593 ns, open), met at TT and FF and in shift; hold met at every corner in both modes (+1.5 ps at FF); 3 slew pins at `SS_aged` (125.9 ps against 120, open), none at TT or FF | run 12, ECO stage of d224d87 then the final stage, `signoff` (slack, electrical) |
@@ -74,7 +72,7 @@ named here with their commit.
 | global route overflow | none | none; 26.11% of the resources used | run 15, flow e961806 |
 | detailed route violations | none | none after 8 iterations (1 h 26 min at 13 threads) | run 15, flow e961806 |
 | clock skew at `clk` registers, `SS_aged` | low | routed and extracted, before the ECO: latency 428.5 to 527.5 ps (mean 478.8) at 38,315 register clock pins, SRAMs 467.2 to 497.9 ps; run 10: port registers within 24.6 ps of the mean (limit 46.9 ps) | run 15, `implementation_report.py`; run 10, whole `signoff` run (clocks) |
-| clock slew at `SS_aged` | 60 ps | 92.7 ps routed and extracted before the ECO, 215 clock-network pins above 60 ps (open; gate-copy clock inputs behind `BUFx8` leaf buffers, which the ECO stage now steps up); run 10: 66.4 ps | run 15, `implementation_report.py` on the final stage of the routed database |
+| clock slew at `SS_aged` | 60 ps | 55.1 ps, no clock-network pin over 60 ps (92.7 ps before the ECO stage) | run 15 final database, `implementation_report.py` in `make signoff` |
 | clock slew at TT | 60 ps | 46.3 ps, none of 38,234 clock pins over | run 10, flow 0d4a0e6, whole `signoff` run (clocks) |
 | SLVT share | at most 25% | 0.98% | run 15, routed, `implementation_report.py` |
 | static IR drop | 3% per rail | VDD 2.46% (17.3 mV), VSS 2.43% (17.0 mV) at the workload's power, fed at the M9 pins | run 10, flow 0d4a0e6, whole `signoff` run (ir) |
