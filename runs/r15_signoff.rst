@@ -4,7 +4,7 @@ Run 15: make signoff on the final database
 ``RECORD=1 SIGNOFF_JOBS=10 make signoff`` ran on a clean clone of dabad0f whose ``build`` folder
 is run 15's (final database after the ECO stage of f8c91a5 and the final stage), from
 09:17 UTC. ``make final`` and ``make views`` found nothing to rebuild (5 s each). The whole
-``signoff`` run had not ended when this record was written; what it had printed (notes left out)::
+``signoff`` run printed (notes left out)::
 
     PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -37,8 +37,18 @@ is run 15's (final database after the ECO stage of f8c91a5 and the final stage),
     PASS  sdc          23 of 23 items passed, 8466 s
     PASS  ir           2 of 2 items passed, 8852 s
 
-At 11:55 UTC the routing check was still running, and goals, faults, levels and record had not
-printed. The one failing item of ``electrical`` is the pending row: slew, capacitance and fanout
+The run ended at 12:10 UTC, after 10,373 s::
+
+    PASS  routing      6 of 6 items passed, 10355 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        5 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL faaborg_xbar (not signed off): 26 passed; failed: electrical; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures include setup slack +2.2 ps and hold slack +4.5 ps (worst over corners and modes),
+power 119.7 mW, 1.51 m of wire and 151,820 synthesized cells; runs/signoff.csv holds the 22
+figures it wrote, which a later run compares. The one failing item of ``electrical`` is the pending row: slew, capacitance and fanout
 are met at every corner in both modes, so the row was removed after the run; the run's verdict
 cannot be better than FAIL on that account. ``goals`` stays open on the all-port read row
 (63.998 against 64 B per cycle).

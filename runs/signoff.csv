@@ -8,12 +8,16 @@ faaborg_xbar,bench_read_latency_cycles,11
 faaborg_xbar,bench_request_latency_cycles,6
 faaborg_xbar,bench_window_end_ns,8514.69
 faaborg_xbar,bench_window_start_ns,1010.7
-faaborg_xbar,cell_area_um2,28769.4
+faaborg_xbar,cell_area_um2,27865.5
 faaborg_xbar,core_area_um2,77951
 faaborg_xbar,die_area_um2,79195.8
-faaborg_xbar,hold_slack_ns,0.00131
+faaborg_xbar,excepted_endpoints,10792
+faaborg_xbar,exceptions,17
+faaborg_xbar,hold_slack_ns,0.004473
+faaborg_xbar,max_delays_ns,5.9375
 faaborg_xbar,period_ns,0.9375
-faaborg_xbar,power_mw,113.776
-faaborg_xbar,setup_slack_ns,-0.005816
-faaborg_xbar,synth_cells,149320
-faaborg_xbar,wire_length_um,1.51134e+06
+faaborg_xbar,power_mw,119.697
+faaborg_xbar,setup_slack_ns,0.002209
+faaborg_xbar,synth_cells,151823
+faaborg_xbar,timed_endpoints,167071
+faaborg_xbar,wire_length_um,1.50844e+06

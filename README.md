@@ -16,9 +16,10 @@ hold +3.43 ps and no slew violation. `make signoff` ran on a clean clone of daba
 the build folder of run 15 (`runs/r15_signoff.rst`): in its whole `signoff` run, slack (42 of 42
 items: setup and hold met at `SS_aged`, TT and FF in both modes), clocks (16 of 16), drc, lvs,
 equiv, rtl, gatesim, power, ir, sdc, constrained, exceptions and the function checks pass;
-electrical's only failing item is its own pending row, which the layout no longer needs (removed
-after the run). The run had not ended when this commit was made, so its verdict and the record are
-not here. Own checks: scan shift, reset, reserved tracks, implementation report (clock slew
+routing passes, and electrical's only failing item is its own pending row, which the layout no
+longer needs (removed after the run). The verdict is SIGNOFF FAIL (failed: electrical, on that
+row; open: goals, the all-port read at 63.998 B per cycle); the run wrote its 22 figures to
+`runs/signoff.csv`, which the next run's record check compares. Own checks: scan shift, reset, reserved tracks, implementation report (clock slew
 55.1 ps at `SS_aged`, none over 60 ps) and the refusal cases pass; the clock trunk still runs below
 M6 beyond pin access (473.3 um on 180 of 713 trunk nets), and the timing models differ from the
 block's timing at the outputs by up to 11.8 ps (`make views-check` fails), so no view is committed
