@@ -40,7 +40,9 @@ $(STAMPS)/grade.done: $(STAMPS)/grade.sum
 
 # OpenROAD-flow-scripts
 ORFS_WORK := $(CURDIR)/$(BUILD)/flow
-ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+# the results folder by its relative path, as the stamps name it
+RESULTS := $(BUILD)/flow/results/asap7/$(DESIGN)/base
+ORFS_RESULTS := $(CURDIR)/$(RESULTS)
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
 # The platform sets its own DONT_USE_CELLS, so ours go on the command line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -66,7 +68,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.py flow/fastroute.tcl flow/post_floorplan.tc
 floorplan: $(OUT)/floorplan.odb
 
 $(STAMPS)/floorplan.sum: $(OUT)/synth.v FORCE
-	$(call content_stamp,$(BUILD)/flow/results/asap7/$(DESIGN)/base/1_synth.odb $(FLOORPLAN_SCRIPTS) flow/config.mk)
+	$(call content_stamp,$(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) flow/config.mk)
 
 $(OUT)/floorplan.odb: $(STAMPS)/floorplan.sum
 	openroad -python -no_splash flow/floorplan.py --odb $(ORFS_RESULTS)/1_synth.odb --out $(BUILD)/floorplan
