@@ -50,9 +50,10 @@ odb.write_db(db, arguments.out)
 
 # Without --abstract the script ends here. It ends by falling through, not by SystemExit, which
 # openroad -python reports as an error with a nonzero exit (make views-refuses on run 15).
+message = (f"reserved_track_jog: {net.getName()} jogs on M7 from x {x_start / dbu:.3f} to {x_end / dbu:.3f} um "
+           f"at y {y / dbu:.3f} um, in {arguments.out}")
 if arguments.abstract is None:
-    print(f"reserved_track_jog: {net.getName()} jogs on M7 from x {x_start / dbu:.3f} to {x_end / dbu:.3f} um "
-          f"at y {y / dbu:.3f} um, in {arguments.out}")
+    print(message)
 else:
     # the same jog as an M7 obstruction of the abstract
     half = layer.getWidth() / 2
@@ -65,5 +66,4 @@ else:
     text = text[:obstructions.end()] + "\n      LAYER M7 ;\n" + rect + text[obstructions.end():]
     pathlib.Path(arguments.lef).write_text(text)
 
-    print(f"reserved_track_jog: {net.getName()} jogs on M7 from x {x_start / dbu:.3f} to {x_end / dbu:.3f} um "
-          f"at y {y / dbu:.3f} um, in {arguments.out} and {arguments.lef}")
+    print(f"{message} and {arguments.lef}")
