@@ -165,11 +165,11 @@ runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make
      - ``r14_rebuild.rst``, ``r14_bandwidth.rst``
    * - 15
      - 31688c7 (frozen), flow e961806
-     - detailed route; ECO stage running
-     - -5.99 (placed, ideal clocks); +9.06 after the tree (placement parasitics); +10.18 after repair at global-route parasitics; +20.94 routed (flow extraction)
+     - final stage after the ECO stage (f8c91a5); ``make signoff`` on dabad0f: SIGNOFF FAIL (electrical on its stale pending row only, goals open)
+     - -5.99 (placed, ideal clocks); +9.06 after the tree (placement parasitics); +10.18 after repair at global-route parasitics; +20.94 routed, +4.46 after the ECO (flow extraction); +2.2 ps whole signoff run
      - 0.0 (routed)
-     - +10.00 ps after the tree (placement parasitics); +10.00 ps at global-route parasitics after 484 more hold buffers; -2.78 ps routed (flow extraction)
+     - +10.00 ps after the tree (placement parasitics); +10.00 ps at global-route parasitics after 484 more hold buffers; -2.78 ps routed, +3.43 ps after the ECO (flow extraction); +4.5 ps whole signoff run
      - none, 26.11% of resources
      - none after detailed route (8 iterations)
      - die 79,196 um2 at 46.20%; 196,075 instances, 17,833 hold buffers after the tree; 455,481 instances routed (188,510 cells)
-     - ``r15_rebuild.rst``
+     - ``r15_rebuild.rst``, ``r15_signoff.rst``, ``r15_final.png``

@@ -5,7 +5,7 @@ slices. Requests cross two local crossbars onto a six-stop bidirectional ring, a
 back through eight reorder buffers, each a 64x256 SRAM, in request order. The block is one flat
 level, `faaborg_xbar`, in ASAP7 at 1066.7 MHz (937.5 ps) on aged slow-corner libraries.
 
-![Routed layout of run 15 (frozen RTL of 31688c7), before its ECO stage](runs/r15_routed.png)
+![Final layout of run 15 (frozen RTL of 31688c7, flow e961806, ECO stage of f8c91a5), make picture on 6_final.odb](runs/r15_final.png)
 
 **Status: not signed off, and release 1.0 has not been made.** The frozen RTL of 31688c7 was
 rebuilt from committed files as run 15 (`runs/r15_rebuild.rst`), routed in detail without a
@@ -83,19 +83,22 @@ named here with their commit.
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | `signoff run --only ...,coverage` on 31688c7 |
 | protocol models | no error | both pass | `make model`, 2240d77 |
 
-Closed so far: the function checks of `signoff` (lock, design, bench, coverage, mutants) on the
-frozen RTL of 31688c7, the reference model's self-test, the floorplan check and its refusal of a
-moved pin, and `signoff run --early` on CI's placement. On run 10's routed layout (RTL of
-1818264, flow of 0d4a0e6), in the whole `signoff` run: size, design, structure, bench, coverage,
-mutants, equiv, rtl, gatesim, grid, macros, crossings, placement, lvs, power, drc (166 of 828
-windows), parasitics, corners, exceptions, constrained, clocks, sdc, ir and routing, and with the
-project's own scripts the scan shift through all 16 chains, the reserved-track check and the SLVT
-share. None of these layout results has been repeated on the frozen RTL of 31688c7, whose rebuild
-(run 15) was routed in detail and was in its ECO stage at this commit. The `record` check has not
-passed yet.
-Open items stand in `signoff/pending` with their figures and causes, and the run records in
-`runs/` list every check of each run. CI took 23 min 50 s on a clean clone of a845eb7 at 2
-threads, beside run 15's detailed route at 13 threads, and 20 min 9 s at 4 threads for 525fa50.
+Closed so far, on run 15's final database (frozen RTL of 31688c7, flow e961806, ECO stage of
+f8c91a5), in the whole `signoff` run of `make signoff` on a clean clone of dabad0f
+(`runs/r15_signoff.rst`): lock, size, design, structure, bench, coverage, mutants, equiv, rtl,
+crossings, grid, gatesim, lvs, macros, placement, parasitics, drc, slack, corners, power,
+exceptions, clocks, constrained, sdc, ir and routing; with the project's own scripts in the same
+`make signoff`: scan shift through all 16 chains, the four-state reset simulation, reserved tracks,
+the implementation report (SLVT share, clock slew) and every refusal case but the altered timing
+model. Also closed: the reference model's self-test, the floorplan check and its refusal of a
+moved pin, and `signoff run --early` on CI's placement (CI of 13527f0).
+
+Open, each in `signoff/pending` with its figure and cause: the all-port read (goals), the clock
+trunk below M6, the timing models of the views, and CI time. The whole run's verdict was SIGNOFF
+FAIL only because the electrical pending row no longer had a miss under it; that row is removed,
+and no whole run has been made since. The record check has not compared a run yet: the run of
+dabad0f wrote `runs/signoff.csv`. CI took 17 min 26 s on a clean clone of 13527f0 at 4 threads,
+and 29 min 55 s for dabad0f at 2 threads beside the whole signoff run.
 
 ## Tools
 
