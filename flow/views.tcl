@@ -16,11 +16,13 @@ write_spef $out_dir/${design}_$corner.spef
 file delete $design.totCap
 read_spef $out_dir/${design}_$corner.spef
 
-# functional constraints without the input drivers
+# functional constraints without the input drivers and output loads
 # write_timing_model counts the driving cell of the SDC into every arc (about 25 ps at the clock
-# port), so the model is written with ideal inputs and the top applies its own drivers.
+# port), so the model is written with ideal inputs and the top applies its own drivers. The output
+# load goes too: at_mean_arrival updates timing while the SDC is read, and the model keeps those
+# driver delays into 4 fF and adds its own load table on top, up to 12 ps pessimistic.
 set sdc [open constraints/func.sdc]
-set constraints [regsub -all -line {^set_driving_cell .*$} [read $sdc] ""]
+set constraints [regsub -all -line {^set_(driving_cell|load) .*$} [read $sdc] ""]
 close $sdc
 set ::clock_tree_built 1
 eval $constraints
