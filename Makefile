@@ -217,7 +217,7 @@ VIEW_LIBS_SS_aged = $(sort $(wildcard $(BUILD)/grade/*.lib)) $(SRAM_VIEW)
 VIEW_LIBS_TT = $(call kit_corner,TT) $(SRAM_VIEW)
 VIEW_LIBS_FF = $(call kit_corner,FF) $(SRAM_VIEW)
 
-.PHONY: views views-check views-tracks views-refuses release-views
+.PHONY: views views-check views-tracks views-refuses views-model-load release-views
 views: $(VIEWS)/views.done
 
 # one openroad session for each corner
@@ -268,6 +268,11 @@ views-refuses: $(VIEWS)/views.done
 	  $(VIEW_LIBS_SS_aged) > $(VIEW_CASES)/altered_SS_aged.txt; test $$? -eq 1
 	grep "^FAIL sh6_req_flit\[30\] setup" $(VIEW_CASES)/altered_SS_aged.txt
 	grep "^FAIL sh5_rd_data\[64\] setup" $(VIEW_CASES)/altered_SS_aged.txt
+
+# The model session must leave the SDC's output load out: on the platform's gcd (built once, about
+# 5 minutes), flow/views.tcl's model must agree with the block and one written with the load must not.
+views-model-load:
+	python3 tests/cases/timing_model_load.py --out $(BUILD)/cases/timing_model_load --threads $(VIEW_THREADS)
 
 # the checked abstract, models and grade hashes into views/, where signoff compares them with a rebuild
 release-views: views-check

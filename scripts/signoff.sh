@@ -25,6 +25,7 @@ step_background signoff signoff run signoff/faaborg_xbar.toml -j "${SIGNOFF_JOBS
 
 step views_check make views-check
 step views_refuses make views-refuses
+step views_model_load make views-model-load
 step clock_wires make clock-wires ROUTED_ODB=$routed
 step reserved_tracks make reserved-tracks ROUTED_ODB=$routed ABSTRACT_LEF=build/views/faaborg_xbar.lef
 step implementation_report make implementation-report ROUTED_ODB=$routed
