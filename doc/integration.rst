@@ -7,11 +7,13 @@ on its south edge to four memory-channel slices on its north edge. It is one fla
 ``reg_clk`` at 200 MHz. Signals use M1 to M7 and power uses M8 and M9. Every third M7 track is
 left to the top level. What the pins do is specified in the document *Faaborg-XBAR interface*.
 
-Release 1.0 is taken from the final database of the rebuild of the frozen RTL of 31688c7. That
-rebuild had not reached its final database when these notes were written, so the figures below come from earlier
-runs, named with each figure. Run 10 is the last run that went through the whole sign-off. Every
-figure marked *(release run)* will be replaced by the figure of the release run. The block is not
-signed off, and the open items are listed at the end.
+Release 1.0 is taken from the final database of run 15, the rebuild of the frozen RTL of 31688c7
+after its ECO stage and final stage. Run 15 is the last run that went through the whole sign-off
+(``make signoff`` on a clean clone of dabad0f). The figures below are run 15's wherever its
+records give one. Where they give none, the figure of an earlier run stays with that run's
+name, and the text says that run 15 did not read it. Every figure marked *(release run)* will be
+replaced by the figure of the release run. The block is not signed off, and the open items are
+listed at the end.
 
 Pins
 ----
@@ -157,11 +159,17 @@ at all its M9 pin shapes as ideal sources:
    * - ``VDD``
      - 2.46% (17.3 mV)
      - 0.54% (about 3.8 mV)
-     - run 10, ``signoff`` ir, at 113.8 mW at TT on ``test=workload`` *(release run)*
+     - run 10, ``signoff`` ir, at 113.8 mW at TT on ``test=workload``, not read in run 15
+       *(release run)*
    * - ``VSS``
      - 2.43% (17.0 mV)
      - 0.57% (about 4.0 mV)
-     - run 10, as above *(release run)*
+     - run 10, as above, not read in run 15 *(release run)*
+
+Run 15's ``signoff`` ir passed (2 of 2 items), but its drop figures were not read, so the table
+keeps run 10's. Run 15 draws 119.7 mW on ``test=workload`` (run 15, ``signoff`` power)
+*(release run)*, more than the 113.8 mW at which run 10's drop was read. The drop grows with the
+power, so the share left to the top is set by the release run.
 
 The SRAMs count 3 mW each on top of their Liberty view, which has no leakage, so the block's
 power and drop are estimates.
@@ -181,22 +189,27 @@ top must balance its own registers to it:
      - Registers on port paths, against the mean
      - Source
    * - ``clk``
-     - 429.3 / 482.0 / 521.9 ps, SRAM clock pins 467.6 to 507.7 ps
+     - 428.9 / 477.1 / 517.1 ps, SRAM clock pins 467.2 to 497.9 ps
      - within 24.6 ps (the limit is 46.9 ps, 5% of the period)
-     - run 10, routed and extracted, ``implementation_report.py`` and ``signoff`` clocks
-       *(release run)*
+     - Registers from run 15's final database (``implementation_report.py`` in ``make
+       signoff``), SRAM clock pins from run 15's routed database before the ECO stage
+       (``implementation_report.py``). Port registers from run 10, ``signoff`` clocks, not read
+       in run 15. *(release run)*
    * - ``reg_clk``
      - 88.4 to 101.2 ps
      - within 7.4 ps
-     - run 10, as above *(release run)*
+     - run 10, routed and extracted, ``implementation_report.py`` and ``signoff`` clocks, not
+       read in run 15 *(release run)*
 
-The earliest ``clk`` register is the fabric reset synchronizer, which is clocked early on
-purpose. Latencies at TT and FF were not read in run 10.
+Run 15's ``signoff`` clocks passed (16 of 16 items), but the port-register spread and the
+``reg_clk`` latencies of that run were not read. The earliest ``clk`` register is the fabric
+reset synchronizer, which is clocked early on purpose. Latencies at TT and FF were not read in
+run 10 or run 15.
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the
 clock pin. The SDC gives each budget against the register whose arrival is nearest that mean.
-So with the ``clk`` mean of 482.0 ps, a shader input with its 380 ps budget must be valid at the
-pin no later than 482.0 + 380 = 862.0 ps after the edge at the ``clk`` pin, and a slice output
+So with the ``clk`` mean of 477.1 ps, a shader input with its 380 ps budget must be valid at the
+pin no later than 477.1 + 380 = 857.1 ps after the edge at the ``clk`` pin, and a slice output
 leaves the top 470 ps from that mean arrival to its own register. Each input must also hold
 until the mean arrival (minimum delay 0).
 
@@ -250,7 +263,7 @@ no chain mixes clocks. Every stage inverts, because the scan flop has only an in
    * - 0 to 13
      - ``clk``
      - 2,544 flops each
-     - runs 05 and 06, and run 10's shift simulation passed all 16 chains of 38,204 flops *(release run)*
+     - runs 05 and 06 *(release run)*
    * - 14
      - ``clk``
      - 2,543 flops
@@ -260,11 +273,15 @@ no chain mixes clocks. Every stage inverts, because the scan flop has only an in
      - 45 flops
      - as above *(release run)*
 
-The netlist of 6ffa902 has 41 more flops, the reset stages, so its chain lengths will differ a
-little from these. To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and runs both
-clocks at 100 MHz, so one load of a 2,544-flop chain takes 25.4 us. ``test_mode`` opens every
-clock gate and bypasses the reset synchronizers and reset stages, so the reset pins act directly
-and must be held still while shifting. In functional use both pins are held at 0.
+Run 15's shift simulation (``scripts/scan_shift.py`` in ``make signoff``) passed all 16 chains,
+but its chain lengths and flop count were not read. Run 10's passed all 16 chains of 38,204
+flops. The netlist of 6ffa902 has 41 more flops, the reset stages, so its chain lengths will
+differ a little from these.
+
+To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and runs both clocks at 100 MHz, so
+one load of a 2,544-flop chain takes 25.4 us. ``test_mode`` opens every clock gate and bypasses
+the reset synchronizers and reset stages, so the reset pins act directly and must be held still
+while shifting. In functional use both pins are held at 0.
 
 Resets
 ------
@@ -362,11 +379,21 @@ that copy shows it, and the reserved-track check refuses it. A copy of the ``SS_
 20 ps taken off the setup of ``sh6_req_flit[30]`` and off the clock-to-output of
 ``sh5_rd_data[64]`` (``tests/cases/altered_timing_model.py``) is refused on exactly those two arcs.
 
-Both checks and their refusals were run only on the placed database of the rebuild, with
-placement estimates in place of SPEF, because no final database existed yet. There the models of
-all three corners agreed with the block within 1 ps on all 1,676 judged arcs, and hold at the
-outputs read up to 195.4 ps (``SS_aged``), 105.9 ps (TT) and 65.9 ps (FF) optimistic on the
-unbuffered clock nets of that database. These are not release figures *(release run)*.
+Both checks and their refusals ran on run 15's final database in ``make signoff``. The
+reserved-track check passed (9 of 9 items). The timing-model check failed. The models read output
+setup up to 5.2 ps (FF) and 11.8 ps (``SS_aged``) under the block's own timing on 1,662 of 1,676
+arcs, the input arcs agree within 1 ps, and the cause is not found. At FF the model reads up to
+55.3 ps more hold slack at the outputs than the block. ``make views-refuses`` failed too. Its
+jog case first stopped with a SystemExit of ``reserved_track_jog.py`` under ``openroad -python``,
+which was fixed after the run, and the jog is then refused. The altered model is refused on other
+arcs than the two it names, because of the mismatch above. No view is committed yet
+*(release run)*.
+
+Before that, both checks had run only on the placed database of the rebuild, with placement
+estimates in place of SPEF. There the models of all three corners had agreed with the block within
+1 ps on all 1,676 judged arcs, and hold at the outputs read up to 195.4 ps (``SS_aged``), 105.9 ps
+(TT) and 65.9 ps (FF) optimistic on the unbuffered clock nets of that database. Output hold at
+``SS_aged`` and TT was not read on the final database.
 
 Rebuilding the graded libraries
 -------------------------------
@@ -388,6 +415,40 @@ command is ``python3 scripts/grade_libs.py --out DIR`` followed by those 15 file
 not depend on the machine: two builds from the installed kit gave byte-equal files. A hash that
 differs means the kit differs from the one the block was closed on.
 
+Sign-off results
+----------------
+
+Run 15's whole ``signoff`` run ended SIGNOFF FAIL. Its one failing item was the pending row of
+``electrical``, which no longer had a miss under it and was removed after the run, and ``goals``
+stayed open on the all-port read. Equivalence, gate-level tests, crossings, LVS, DRC, IR drop
+and clocks passed. The figures that concern the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Source
+   * - Setup, every corner in both modes
+     - met, worst +2.2 ps
+     - run 15, ``signoff`` slack (42 of 42 items) *(release run)*
+   * - Hold, every corner in both modes
+     - met, worst +4.5 ps
+     - run 15, ``signoff`` slack *(release run)*
+   * - Slew, capacitance and fanout
+     - met at every corner in both modes
+     - run 15, ``signoff`` electrical *(release run)*
+   * - Clock slew at ``SS_aged``
+     - 55.1 ps, no clock pin over 60 ps
+     - run 15, ``implementation_report.py`` in ``make signoff`` *(release run)*
+   * - Power
+     - 119.7 mW on ``test=workload``
+     - run 15, ``signoff`` power *(release run)*
+   * - DRC
+     - pass (3 of 3 items). Run 10's deck ran on 166 of 828 windows, and run 15's window count
+       was not read.
+     - run 15 and run 10, ``signoff`` drc *(release run)*
+
 Open items
 ----------
 
@@ -397,33 +458,25 @@ Open items
    * - Item
      - Figure
      - Source
-   * - Setup at ``SS_aged``
-     - -37.1 ps on 155 endpoints, from the fabric reset into clock-gate enables, which the reset
-       stages of 6ffa902 are meant to remove (run 10 before the ECO read -5.8 ps on one endpoint)
-     - run 12, ``signoff`` slack *(release run)*
-   * - Hold
-     - met at every corner in both modes, +1.5 ps at FF
-     - run 12, ``signoff`` slack *(release run)*
-   * - Data slew at ``SS_aged``
-     - 3 pins up to 125.9 ps against 120 ps
-     - run 12, ``signoff`` electrical *(release run)*
-   * - Clock slew at ``SS_aged``
-     - 66.4 ps against 60 ps, 423 clock pins over
-     - run 10, ``implementation_report.py`` *(release run)*
-   * - Clock trunk below M6
-     - 343.5 um beyond pin-access stubs on 133 of 524 trunk nets (trunk 5,910.5 um on M6 and
-       5,574.3 um on M7)
-     - run 10, ``clock_wires.py`` *(release run)*
-   * - Hold at the top from the block's outputs
-     - the models give the late clock-to-output only, so time these paths flat or keep the margin
-       that ``check_timing_model.py`` prints for the release
-     - not yet measured on a routed database *(release run)*
-   * - DRC
-     - ``signoff`` ran the deck on 166 of 828 windows
-     - run 10 *(release run)*
    * - All-port read throughput
-     - 63.998 B per cycle against 64 (one beat of 32,000 in the window), 0.500 beats on the
-       least port against 0.5
-     - testbench ``test=workload`` on 31688c7
+     - 63.998 B per cycle against 64 (one beat of 32,000 in the window), 0.5 beat on the least
+       port against 0.5
+     - run 15, ``signoff`` goals (open), ``test=workload`` on 31688c7
+   * - Clock trunk below M6
+     - 473.3 um beyond pin-access stubs on 180 of 713 trunk nets, and 564.8 um in stubs. Run 10's
+       trunk was 5,910.5 um on M6 and 5,574.3 um on M7, and run 15's trunk by layer was not read.
+     - run 15, final database, ``clock_wires.py`` in ``make signoff`` *(release run)*
+   * - Timing models
+     - output setup up to 5.2 ps (FF) and 11.8 ps (``SS_aged``) under the block's own timing on
+       1,662 of 1,676 arcs, cause not found, so no view is committed
+     - run 15, ``make views-check`` *(release run)*
+   * - Hold at the top from the block's outputs
+     - the models give the late clock-to-output only, and the FF model reads up to 55.3 ps more
+       hold slack at the outputs than the block, so time these paths flat or keep that margin
+     - run 15, ``make views-check`` *(release run)*
+   * - CI time
+     - 22 min 13 s against the 20-minute aim on a clean clone of 2e0ec2b at 8 threads, and
+       17 min 26 s for 13527f0 at 4 threads
+     - CI runs of 2e0ec2b and 13527f0
 
 Flat timing of the block inside a top was not run.
