@@ -7,13 +7,13 @@ on its south edge to four memory-channel slices on its north edge. It is one fla
 ``reg_clk`` at 200 MHz. Signals use M1 to M7 and power uses M8 and M9. Every third M7 track is
 left to the top level. What the pins do is specified in the document *Faaborg-XBAR interface*.
 
-Release 1.0 is taken from the final database of run 15, the rebuild of the frozen RTL of 31688c7
-after its ECO stage and final stage. Run 15 is the last run that went through the whole sign-off
-(``make signoff`` on a clean clone of dabad0f). The figures below are run 15's wherever its
-records give one. Where they give none, the figure of an earlier run stays with that run's
-name, and the text says that run 15 did not read it. Every figure marked *(release run)* will be
-replaced by the figure of the release run. The block is not signed off, and the open items are
-listed at the end.
+Release 1.0 is taken from the final database of a rebuild of the frozen RTL of 31688c7. Run 15
+was such a rebuild and is the last run that went through the whole sign-off (``make signoff`` on
+a clean clone of dabad0f), but its databases were lost with the machine it ran on, so run 16
+rebuilds it from the same commits. The figures below are run 15's wherever its records give one.
+Where they give none, the figure of an earlier run stays with that run's name, and the text says
+that run 15 did not read it. Every figure marked *(release run)* will be replaced by the figure of
+the release run. The block is not signed off, and the open items are listed at the end.
 
 Pins
 ----
@@ -382,7 +382,12 @@ that copy shows it, and the reserved-track check refuses it. A copy of the ``SS_
 Both checks and their refusals ran on run 15's final database in ``make signoff``. The
 reserved-track check passed (9 of 9 items). The timing-model check failed. The models read output
 setup up to 5.2 ps (FF) and 11.8 ps (``SS_aged``) under the block's own timing on 1,662 of 1,676
-arcs, the input arcs agree within 1 ps, and the cause is not found. At FF the model reads up to
+arcs, while the input arcs agree within 1 ps. The cause was found afterwards on the platform's
+gcd (``make views-model-load``). The SDC's ``at_mean_arrival`` updates timing while the 4 fF
+output load applies, and ``write_timing_model`` keeps those driver delays and adds its own load
+table on top. ``flow/views.tcl`` now leaves ``set_load`` out of the model session, and on gcd its
+model agrees with the block within 0.25 ps where the loaded one reads 6.45 ps over. The block's
+models have not been written again yet. At FF the model reads up to
 55.3 ps more hold slack at the outputs than the block. ``make views-refuses`` failed too. Its
 jog case first stopped with a SystemExit of ``reserved_track_jog.py`` under ``openroad -python``,
 which was fixed after the run, and the jog is then refused. The altered model is refused on other
@@ -468,15 +473,12 @@ Open items
      - run 15, final database, ``clock_wires.py`` in ``make signoff`` *(release run)*
    * - Timing models
      - output setup up to 5.2 ps (FF) and 11.8 ps (``SS_aged``) under the block's own timing on
-       1,662 of 1,676 arcs, cause not found, so no view is committed
+       1,662 of 1,676 arcs, so no view is committed. The cause (the SDC's output load in the
+       model session) is fixed in ``flow/views.tcl`` and not yet run on the block
      - run 15, ``make views-check`` *(release run)*
    * - Hold at the top from the block's outputs
      - the models give the late clock-to-output only, and the FF model reads up to 55.3 ps more
        hold slack at the outputs than the block, so time these paths flat or keep that margin
      - run 15, ``make views-check`` *(release run)*
-   * - CI time
-     - 22 min 13 s against the 20-minute aim on a clean clone of 2e0ec2b at 8 threads, and
-       17 min 26 s for 13527f0 at 4 threads
-     - CI runs of 2e0ec2b and 13527f0
 
 Flat timing of the block inside a top was not run.
