@@ -21,9 +21,16 @@ longer needs (removed after the run). The verdict is SIGNOFF FAIL (failed: elect
 row; open: goals, the all-port read at 63.998 B per cycle); the run wrote its 22 figures to
 `runs/signoff.csv`, which the next run's record check compares. Own checks: scan shift, reset, reserved tracks, implementation report (clock slew
 55.1 ps at `SS_aged`, none over 60 ps) and the refusal cases pass; the clock trunk still runs below
-M6 beyond pin access (473.3 um on 180 of 713 trunk nets), and the timing models differ from the
-block's timing at the outputs by up to 11.8 ps (`make views-check` fails), so no view is committed
-yet.
+M6 beyond pin access (473.3 um on 180 of 713 trunk nets), and the timing models differed from the
+block's timing at the outputs by up to 11.8 ps (`make views-check` failed), so no view is committed
+yet. The models' cause is found and fixed in `flow/views.tcl`: the SDC's `at_mean_arrival`
+updates timing while the 4 fF output load applies, and `write_timing_model` then adds its own load
+table to driver delays that already hold that load. `make views-model-load` shows it on the
+platform's gcd (6.45 ps over with the load, within 0.25 ps without it).
+
+Run 15's databases were lost with the machine they were on. Run 16 rebuilds them from the same
+commits (RTL of 31688c7, flow of e961806, ECO stage of f8c91a5) at the same thread counts; it
+reproduces run 15 so far (151,831 synthesized cells, placed setup -6.0 ps after repair).
 
 The RTL changed three times after run 10, each for a reported reason, and is frozen at 31688c7
 (specification, section "RTL freeze"). Each unit takes the fabric reset through a one-flop
@@ -38,7 +45,7 @@ a review finding or a failing test.
 
 ## Release 1.0
 
-Not made. Release 1.0 is to be built from the final database of run 15, which now exists, with
+Not made. Release 1.0 is to be built from the final database of run 16 (the rebuild of run 15), with
 `make signoff` on a clean checkout and then `signoff run --release`, once the timing models agree
 with the block and the views are committed. Both verdicts and the views
 (`make views`, committed under `views/` for the abstract and the three Liberty models) will be
@@ -94,11 +101,11 @@ model. Also closed: the reference model's self-test, the floorplan check and its
 moved pin, and `signoff run --early` on CI's placement (CI of 13527f0).
 
 Open, each in `signoff/pending` with its figure and cause: the all-port read (goals), the clock
-trunk below M6, the timing models of the views, and CI time. The whole run's verdict was SIGNOFF
+trunk below M6, and the timing models of the views (cause fixed, not yet rerun on the block). The whole run's verdict was SIGNOFF
 FAIL only because the electrical pending row no longer had a miss under it; that row is removed,
 and no whole run has been made since. The record check has not compared a run yet: the run of
-dabad0f wrote `runs/signoff.csv`. CI took 17 min 26 s on a clean clone of 13527f0 at 4 threads,
-and 29 min 55 s for dabad0f at 2 threads beside the whole signoff run.
+dabad0f wrote `runs/signoff.csv`. CI took 8 min 53 s on a clean clone of c0261e3 at 4 threads
+(`CI_THREADS=4`, rc 0) beside a rebuild at 8 threads, within the 20-minute aim.
 
 ## Tools
 
