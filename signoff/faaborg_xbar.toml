@@ -109,6 +109,12 @@ what = "constant_output"
 names = ["reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
 reason = "only the ID register (0x46415842) is wider than 16 bits, so the bits of reg_rdata[31:16] that are 0 in it read 0 from every register, as the interface's register table gives"
 
+# port stops' near and far half-sector registers under the top-level bench's traffic, on RTL only
+[[extra_bench]]
+top = "far_mark_tb"
+files = ["tb/faaborg_xbar_tb.sv", "tb/far_mark_tb.sv"]
+plusargs = ["+test=latency", "+test=workload", "+test=reset", "+test=random +seed=1", "+test=random +seed=2"]
+
 # activity for power from the all-port read window of the workload run
 [power]
 workload = "test=workload"
