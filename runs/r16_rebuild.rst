@@ -59,7 +59,12 @@ added 644 buffers, each on a branch of its own::
     balance_clock: clk round 1, 3303 groups from 876.7 to 1022.1 ps, target 995.8 ps, 572 buffers added
     balance_clock: clk round 2, 3303 groups from 955.2 to 1015.2 ps, target 1009.1 ps, 644 buffers added
 
-So a delay that all eight branches share stays on eight short branches instead of one buffer
-ahead of the leaf buffer. Hoisting a delay that every
-load of a net shares to the net's driver would remove these nets. That change to
-``flow/balance_clock.tcl`` reruns the flow from the clock tree on, and it has not been tried.
+The pass works top-down and adds a buffer ahead of a branch only when the branch's latest group
+is early by at least three quarters of a step (21 ps). From the instance numbers, six of the eight
+entry gates were that early in the second round on their own, but the latest of the eight was
+not (the arrivals of that round were not printed), so the delay could not go ahead of the
+leaf buffer without making that group late, and it went onto six branches instead. The net then
+spans 2.5 um, and a route on M6 and M7 would need a via stack to M6 at each of its nine pins,
+which the router does not choose. Finer delay steps, or a tolerance that lets the pass put the
+delay ahead of the leaf buffer, could remove most such nets, because the leaf buffer would then drive the gates itself on a leaf net. Either change to
+``flow/balance_clock.tcl`` reruns the flow from the clock tree on, and neither has been tried.
