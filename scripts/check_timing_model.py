@@ -159,7 +159,7 @@ def main():
 
     outputs = sum(1 for port, check in own if port not in inputs and check == "setup")
     print(f"outputs: setup compared on {outputs}; largest difference of a judged arc {largest:.3f} ps")
-    for key, ours, theirs, why in misses[:20]:
+    for key, ours, theirs, why in misses:
         print(f"FAIL {key[0]} {key[1]}: block {ours}, model {theirs}, {why}")
     if hold_optimism:
         hold_optimism.sort(reverse=True)
