@@ -120,3 +120,21 @@ plusargs = ["+test=latency", "+test=workload", "+test=reset", "+test=random +see
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# Hand-off views of the release: the committed copies in views/ must equal what make views
+# rebuilds from the final database.
+[[rebuilt]]
+committed = "views/faaborg_xbar.lef"
+built = "build/views/faaborg_xbar.lef"
+
+[[rebuilt]]
+committed = "views/faaborg_xbar_SS_aged.lib"
+built = "build/views/faaborg_xbar_SS_aged.lib"
+
+[[rebuilt]]
+committed = "views/faaborg_xbar_TT.lib"
+built = "build/views/faaborg_xbar_TT.lib"
+
+[[rebuilt]]
+committed = "views/faaborg_xbar_FF.lib"
+built = "build/views/faaborg_xbar_FF.lib"
