@@ -4,8 +4,11 @@
 
 import argparse
 import bisect
+import itertools
 import os
+import shutil
 import sys
+import tempfile
 
 import odb
 
@@ -178,11 +181,18 @@ def index_rects(boxes):
     return ordered, [rect[0] for rect in ordered], max((rect[2] - rect[0] for rect in ordered), default=0)
 
 
+ABSTRACT_COUNT = itertools.count()
+
+
 def check_abstract(db, block, path, layer, tracks, dbu, metal, extents):
     if not os.path.exists(path):
         report(False, f"abstract {path}", "missing")
         return
-    library = odb.read_lef(db, path)
+    # The library takes the file's name, and a second abstract of the same name (the committed copy
+    # beside the built one) would not load, so each is read from a copy named by its order.
+    copy = os.path.join(tempfile.mkdtemp(), f"abstract{next(ABSTRACT_COUNT)}_{os.path.basename(path)}")
+    shutil.copyfile(path, copy)
+    library = odb.read_lef(db, copy)
     master = library.findMaster(block.getName()) if library is not None else None
     if master is None:
         report(False, f"abstract {path}", f"no macro {block.getName()}")
