@@ -173,3 +173,13 @@ runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make
      - none after detailed route (8 iterations)
      - die 79,196 um2 at 46.20%; 196,075 instances, 17,833 hold buffers after the tree; 455,481 instances routed (188,510 cells)
      - ``r15_rebuild.rst``, ``r15_signoff.rst``, ``r15_final.png``
+   * - 16
+     - 31688c7 (frozen), flow e961806, ECO stage f8c91a5, at c0261e3
+     - run 15 repeated from committed files on a new machine; final stage; ``make signoff`` on cdf774b (release 1.0): SIGNOFF OPEN (goals open, 29 passed, record against run 15's figures passes)
+     - every stage as run 15; whole signoff run +2.2 ps at ``SS_aged`` func
+     - 0.0
+     - +4.5 ps at FF (whole signoff run)
+     - none, 26.11% of resources
+     - none after detailed route (8 iterations)
+     - as run 15; 188,969 cells placed
+     - ``r16_rebuild.rst``, ``r16_signoff.rst``, ``r16_final.png``

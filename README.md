@@ -5,32 +5,29 @@ slices. Requests cross two local crossbars onto a six-stop bidirectional ring, a
 back through eight reorder buffers, each a 64x256 SRAM, in request order. The block is one flat
 level, `faaborg_xbar`, in ASAP7 at 1066.7 MHz (937.5 ps) on aged slow-corner libraries.
 
-![Final layout of run 15 (frozen RTL of 31688c7, flow e961806, ECO stage of f8c91a5), make picture on 6_final.odb](runs/r15_final.png)
+![Final layout of run 16 (frozen RTL of 31688c7, flow e961806, ECO stage of f8c91a5), make picture on 6_final.odb](runs/r16_final.png)
 
-**Status: not signed off, and release 1.0 has not been made.** The frozen RTL of 31688c7 was
-rebuilt from committed files as run 15 (`runs/r15_rebuild.rst`), routed in detail without a
-violation, and taken through the ECO stage (two rounds: 433 hold buffers, 25 slew buffers and 41
-clock-buffer steps routed clean in one incremental route, then one threshold-flavour step without a
-route) and the final stage. On the stage's own extraction the final layout reads setup +4.46 ps,
-hold +3.43 ps and no slew violation. `make signoff` ran on a clean clone of dabad0f with
-the build folder of run 15 (`runs/r15_signoff.rst`): in its whole `signoff` run, slack (42 of 42
-items: setup and hold met at `SS_aged`, TT and FF in both modes), clocks (16 of 16), drc, lvs,
-equiv, rtl, gatesim, power, ir, sdc, constrained, exceptions and the function checks pass;
-routing passes, and electrical's only failing item is its own pending row, which the layout no
-longer needs (removed after the run). The verdict is SIGNOFF FAIL (failed: electrical, on that
-row; open: goals, the all-port read at 63.998 B per cycle); the run wrote its 22 figures to
-`runs/signoff.csv`, which the next run's record check compares. Own checks: scan shift, reset, reserved tracks, implementation report (clock slew
-55.1 ps at `SS_aged`, none over 60 ps) and the refusal cases pass; the clock trunk still runs below
-M6 beyond pin access (473.3 um on 180 of 713 trunk nets), and the timing models differed from the
-block's timing at the outputs by up to 11.8 ps (`make views-check` failed), so no view is committed
-yet. The models' cause is found and fixed in `flow/views.tcl`: the SDC's `at_mean_arrival`
-updates timing while the 4 fF output load applies, and `write_timing_model` then adds its own load
-table to driver delays that already hold that load. `make views-model-load` shows it on the
-platform's gcd (6.45 ps over with the load, within 0.25 ps without it).
+**Status: not signed off; release 1.0 is made from run 16 as not signed off.** The frozen RTL of
+31688c7 was rebuilt from committed files as run 15 and, after that machine and its databases were
+lost, again as run 16 (`runs/r16_rebuild.rst`), which repeats run 15 figure for figure at the same
+thread counts: routed in detail without a violation, ECO stage in two rounds (433 hold buffers, 25
+slew buffers, 41 clock-buffer steps, one threshold-flavour step), setup +4.46 ps and hold +3.43 ps
+on the stage's own extraction. `make signoff` ran on a clean clone of the release commit cdf774b
+with run 16's build folder (`runs/r16_signoff.rst`): SIGNOFF OPEN, 29 checks passed (slack 42 of
+42 items, electrical, clocks, drc, lvs, routing, equiv, gatesim, ir, power, rebuilt, and record
+against run 15's figures, among them) and goals open on the all-port read; of the project's own
+checks 14 passed and views-check and clock-wires failed. `signoff run --release` beside it:
+SIGNOFF FAIL, only because goals may not be open at a release (29 passed; `runs/r16_release.txt`).
 
-Run 15's databases were lost with the machine they were on. Run 16 rebuilds them from the same
-commits (RTL of 31688c7, flow of e961806, ECO stage of f8c91a5) at the same thread counts; it
-reproduces run 15 so far (151,831 synthesized cells, placed setup -6.0 ps after repair).
+Open, each in `signoff/pending` with its figure and cause: the all-port read (63.998 against
+64 B per cycle, one beat of 32,000 in the window), the clock trunk below M6 (473.3 um on 180 of 713
+trunk nets, short nets into balancing buffers), and the timing models (outputs at the end of long
+port wires up to 5.1, 5.8 and 6.2 ps optimistic at `SS_aged`, TT and FF, because the model lumps
+the load at the driver; run 15's 5 to 12 ps pessimism came from the SDC's output load in the model
+session and is fixed). After the signoff run of cdf774b, `reserved_tracks.py` was mended (b4b00e1):
+it could not load the committed abstract beside the built one of the same name, so `make
+views-check` of that run also failed there; the abstract checks themselves passed on the built
+copy. CI took 7 min 39 s on a clean clone of d465f59 at 4 threads (rc 0).
 
 The RTL changed three times after run 10, each for a reported reason, and is frozen at 31688c7
 (specification, section "RTL freeze"). Each unit takes the fabric reset through a one-flop
@@ -45,11 +42,12 @@ a review finding or a failing test.
 
 ## Release 1.0
 
-Not made. Release 1.0 is to be built from the final database of run 16 (the rebuild of run 15), with
-`make signoff` on a clean checkout and then `signoff run --release`, once the timing models agree
-with the block and the views are committed. Both verdicts and the views
-(`make views`, committed under `views/` for the abstract and the three Liberty models) will be
-named here with their commit.
+Release 1.0 is commit cdf774b, built from run 16's final database, and it is not signed off.
+`make signoff` on a clean clone: SIGNOFF OPEN (goals open on the all-port read, 29 passed). `signoff run --release`: SIGNOFF FAIL on goals alone (29 passed). The views are
+in `views/` (abstract LEF, Liberty models at `SS_aged`, TT and FF, grade hashes; see its README),
+and `signoff` rebuilt them equal (`rebuilt`, 4 of 4 items). GDS, netlist, SPEF and SDC are built by
+`make views` into `build/views/` and are not committed. What is open is listed above and in
+`signoff/pending`.
 
 ## Targets and measured results
 
@@ -69,43 +67,36 @@ named here with their commit.
 | setup and hold at global-route parasitics, after repair | met | setup +10.18 ps, hold +10.00 ps (505 endpoints under 10 ps before, 484 hold buffers); 769 slew buffers | run 15, 31688c7, flow e961806 |
 | clock trunk below M6 | none beyond pin access | global-route guides: 0.0 um on 713 trunk nets (met); final: 473.3 um on 180 of 713 trunk nets (open), mostly short leaf nets into balancing buffers joined on M2 to M5 outside their M6 and M7 guides | run 15, `make clock-guides`; `clock_wires.py` in `make signoff` |
 | setup and hold after the clock tree, `SS_aged`, func | met | setup +9.06 ps and hold +10.00 ps at placement parasitics (hold repaired to 10 ps) | run 15, 31688c7, flow e961806 |
-| routed setup and hold, both modes, every corner | met | met at `SS_aged`, TT and FF in func and shift (`slack` 42 of 42 items); no slew, capacitance or fanout violation (`electrical`: every item but its stale pending row) | run 15 after the ECO stage, final database, whole `signoff` run of `make signoff` (dabad0f) |
-| routed setup and hold, run 10, both modes | met | setup -5.8 ps at `SS_aged` in func (1 endpoint, open), met elsewhere; hold met at every corner (+1.3 ps at FF) | run 10, flow 0d4a0e6, whole `signoff` run (slack) |
-| setup, hold and slew on the routed layout, flow extraction | met | setup +20.94 ps, hold -2.78 ps, 207 slew pins (186 gate-copy clock inputs); after the ECO's repair, before its route: +13.16 ps, +5.02 ps, 2 pins | run 15, ECO stage of f518eed (first attempt, stopped in its route by DRT-1231) |
-| routed setup, hold and slew after the ECO, final database | met | setup -37.1 ps at `SS_aged` in func (155 endpoints, TNS -2.593 ns, open), met at TT and FF and in shift; hold met at every corner in both modes (+1.5 ps at FF); 3 slew pins at `SS_aged` (125.9 ps against 120, open), none at TT or FF | run 12, ECO stage of d224d87 then the final stage, `signoff` (slack, electrical) |
-| equivalence and gate-level tests of the routed netlist | pass | pass: equiv and rtl 6 of 6, gatesim 24 of 24 | run 10, flow 0d4a0e6, whole `signoff` run |
-| LVS | pass | pass: 0 opens of 207,048 nets, 0 shorts (metal and vias traced to every pin, SRAMs as black boxes) | run 10, flow 0d4a0e6, whole `signoff` run |
-| DRC | no class beyond a stock block's | pass on 166 of 828 windows drawn by `signoff` (52,924 markers in 15 stock rules, not judged) | run 10, flow 0d4a0e6, whole `signoff` run |
-| routed nets | no open, short or rule violation | 0 opens of 207,046 signal nets, 0 shorts, 0 violations, nothing above M7 | run 10, flow 0d4a0e6, whole `signoff` run (routing) |
+| routed setup and hold, both modes, every corner | met | met: func setup +2.2 / +149.8 / +212.9 ps and hold +25.3 / +12.3 / +4.5 ps at `SS_aged` / TT / FF; shift setup +238.8 ps or more, hold as func (`slack` 42 of 42); no slew, capacitance or fanout violation (`electrical` 13 of 13) | run 16 (repeat of run 15), whole `signoff` run of `make signoff` on cdf774b |
+| equivalence and gate-level tests of the routed netlist | pass | pass: equiv and rtl 6 of 6, gatesim 24 of 24 | run 16, `make signoff` on cdf774b |
+| LVS | pass | pass (7 of 7 items) | run 16, `make signoff` on cdf774b |
+| DRC | no class beyond a stock block's | pass: 0 violations, 52,914 stock markers not judged (3 of 3 items) | run 16, `make signoff` on cdf774b |
+| routed nets | no open, short or rule violation | pass (`routing` 6 of 6), 0 router violations, 1.508 m of wire | run 16, `make signoff` on cdf774b |
 | global route overflow | none | none; 26.11% of the resources used | run 15, flow e961806 |
-| detailed route violations | none | none after 8 iterations (1 h 26 min at 13 threads) | run 15, flow e961806 |
+| detailed route violations | none | none after 8 iterations (about 43 min at 13 threads) | run 16, flow e961806 (run 15: 1 h 26 min) |
 | clock skew at `clk` registers, `SS_aged` | low | routed and extracted, before the ECO: latency 428.5 to 527.5 ps (mean 478.8) at 38,315 register clock pins, SRAMs 467.2 to 497.9 ps; run 10: port registers within 24.6 ps of the mean (limit 46.9 ps) | run 15, `implementation_report.py`; run 10, whole `signoff` run (clocks) |
-| clock slew at `SS_aged` | 60 ps | 55.1 ps, no clock-network pin over 60 ps (92.7 ps before the ECO stage) | run 15 final database, `implementation_report.py` in `make signoff` |
+| clock slew at `SS_aged` | 60 ps | 55.1 ps, no clock-network pin over 60 ps (92.7 ps before the ECO stage) | run 16 final database, `implementation_report.py` in `make signoff` |
 | clock slew at TT | 60 ps | 46.3 ps, none of 38,234 clock pins over | run 10, flow 0d4a0e6, whole `signoff` run (clocks) |
 | SLVT share | at most 25% | 0.98% | run 15, routed, `implementation_report.py` |
-| static IR drop | 3% per rail | VDD 2.46% (17.3 mV), VSS 2.43% (17.0 mV) at the workload's power, fed at the M9 pins | run 10, flow 0d4a0e6, whole `signoff` run (ir) |
-| power | reported | 113.8 mW at TT on `test=workload` | run 10, flow 0d4a0e6, whole `signoff` run (power) |
+| static IR drop | 3% per rail | 2.46% (17.2 mV) at the workload's power, fed at the M9 pins | run 16, `make signoff` on cdf774b (ir) |
+| power | reported | 119.7 mW on `test=workload` (20.4 mW in the clock) | run 16, `make signoff` on cdf774b (power) |
 | die | 1.6:1 at 46% starting utilization | 355.968 by 222.480 um, 46.00% (frozen RTL) | `flow/floorplan.py` on the synthesis of 1818264 |
 | mutants | 26 of 30, 14 of 20 in control | 100% of all (30 of 30), 100% in control (20 of 20); mutant 95 (`ring_stop`'s far mark inverted at stop 1) swaps two equal half-sector registers and changes no pin (all 12 main-bench runs pass on it), so the extra bench `far_mark_tb` checks each port stop's half-sector loads against the slice of its route and catches it (`test=latency`, cycle 88); the main bench alone reaches 95% in control; mutant 26 (a bit of `local_xbar`'s round-robin pick at P1) was set aside by the tool's rule in one run, and a Yosys equivalence proof of `local_xbar` with it holds (run outside the repository) | `signoff run --only lock,design,bench,coverage,mutants` on c5926bc |
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | `signoff run --only ...,coverage` on 31688c7 |
 | protocol models | no error | both pass | `make model`, 2240d77 |
 
-Closed so far, on run 15's final database (frozen RTL of 31688c7, flow e961806, ECO stage of
-f8c91a5), in the whole `signoff` run of `make signoff` on a clean clone of dabad0f
-(`runs/r15_signoff.rst`): lock, size, design, structure, bench, coverage, mutants, equiv, rtl,
-crossings, grid, gatesim, lvs, macros, placement, parasitics, drc, slack, corners, power,
-exceptions, clocks, constrained, sdc, ir and routing; with the project's own scripts in the same
-`make signoff`: scan shift through all 16 chains, the four-state reset simulation, reserved tracks,
-the implementation report (SLVT share, clock slew) and every refusal case but the altered timing
-model. Also closed: the reference model's self-test, the floorplan check and its refusal of a
-moved pin, and `signoff run --early` on CI's placement (CI of 13527f0).
+Closed, on run 16's final database in the whole `signoff` run of `make signoff` on a clean clone
+of cdf774b (`runs/r16_signoff.rst`): lock, rebuilt, size, design, structure, bench, coverage,
+mutants, equiv, rtl, crossings, grid, gatesim, lvs, macros, placement, parasitics, drc, electrical,
+slack, corners, power, exceptions, clocks, constrained, sdc, ir, routing and record; with the
+project's own scripts in the same `make signoff`: scan shift through all 16 chains, the four-state
+reset simulation, reserved tracks, the implementation report (SLVT share, clock slew), the
+timing-model load case on gcd and every refusal case. Also closed: the reference model's
+self-test, the floorplan check and its refusal of a moved pin, and `signoff run --early` on CI's
+placement (CI of d465f59, 7 min 39 s at 4 threads).
 
-Open, each in `signoff/pending` with its figure and cause: the all-port read (goals), the clock
-trunk below M6, and the timing models of the views (cause fixed, not yet rerun on the block). The whole run's verdict was SIGNOFF
-FAIL only because the electrical pending row no longer had a miss under it; that row is removed,
-and no whole run has been made since. The record check has not compared a run yet: the run of
-dabad0f wrote `runs/signoff.csv`. CI took 8 min 53 s on a clean clone of c0261e3 at 4 threads
-(`CI_THREADS=4`, rc 0) beside a rebuild at 8 threads, within the 20-minute aim.
+Open: the all-port read (goals), the clock trunk below M6 and the timing models, each in
+`signoff/pending` with its figure and cause, as listed at the top.
 
 ## Tools
 
