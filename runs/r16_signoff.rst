@@ -70,7 +70,8 @@ The project's own checks beside it (14 passed, 2 failed):
    * - views-check
      - fail: the reserved-track part read the built abstract clean, but could not load the
        committed ``views/faaborg_xbar.lef`` beside it (``no macro faaborg_xbar``), a fault of
-       ``reserved_tracks.py`` mended after the run (b4b00e1); the timing models differ by more
+       ``reserved_tracks.py`` mended after the run (b4b00e1), after which it
+       passes all 14 items on run 16's final database with both abstracts (run by hand); the timing models differ by more
        than 1 ps on 485 (``SS_aged``), 428 (TT) and 343 (FF) of 1,676 arcs, all outputs where the
        model reads more slack, by up to 5.1, 5.8 and 6.2 ps
    * - clock-wires

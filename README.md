@@ -27,7 +27,8 @@ the load at the driver; run 15's 5 to 12 ps pessimism came from the SDC's output
 session and is fixed). After the signoff run of cdf774b, `reserved_tracks.py` was mended (b4b00e1):
 it could not load the committed abstract beside the built one of the same name, so `make
 views-check` of that run also failed there; the abstract checks themselves passed on the built
-copy. CI took 7 min 39 s on a clean clone of d465f59 at 4 threads (rc 0).
+copy, and the mended script, run by hand on run 16's final database with both abstracts, passes
+all 14 items. CI took 7 min 39 s on a clean clone of d465f59 at 4 threads (rc 0).
 
 The RTL changed three times after run 10, each for a reported reason, and is frozen at 31688c7
 (specification, section "RTL freeze"). Each unit takes the fabric reset through a one-flop
