@@ -4,7 +4,6 @@
 
 import argparse
 import bisect
-import itertools
 import os
 import shutil
 import sys
@@ -181,16 +180,10 @@ def index_rects(boxes):
     return ordered, [rect[0] for rect in ordered], max((rect[2] - rect[0] for rect in ordered), default=0)
 
 
-ABSTRACT_COUNT = itertools.count()
-
-
-def check_abstract(db, block, path, layer, tracks, dbu, metal, extents):
+def check_abstract(db, block, path, copy, layer, tracks, dbu, metal, extents):
     if not os.path.exists(path):
         report(False, f"abstract {path}", "missing")
         return
-    # The library takes the file's name, and a second abstract of the same name (the committed copy
-    # beside the built one) would not load, so each is read from a copy named by its order.
-    copy = os.path.join(tempfile.mkdtemp(), f"abstract{next(ABSTRACT_COUNT)}_{os.path.basename(path)}")
     shutil.copyfile(path, copy)
     library = odb.read_lef(db, copy)
     master = library.findMaster(block.getName()) if library is not None else None
@@ -262,8 +255,12 @@ def main():
           f"{blockages} full-height {LAYER} blockages in the database")
 
     metal, extents = check_database(block, layer, tracks, dbu)
-    for path in arguments.lef:
-        check_abstract(db, block, path, layer, tracks, dbu, metal, extents)
+    # The library takes the file's name, and a second abstract of the same name (the committed copy
+    # beside the built one) would not load, so each is read from a copy named by its order.
+    with tempfile.TemporaryDirectory() as scratch:
+        for index, path in enumerate(arguments.lef):
+            copy = os.path.join(scratch, f"abstract{index}_{os.path.basename(path)}")
+            check_abstract(db, block, path, copy, layer, tracks, dbu, metal, extents)
 
     if not all(results):
         print(f"reserved_tracks: {results.count(False)} of {len(results)} items failed")
