@@ -291,6 +291,17 @@ module faaborg_xbar
   logic [3:0][3:0] reserve_weight;
   logic [7:0][3:0][3:0] credit_limit;
   logic [7:0] port_busy;
+  logic [7:0] ingress_busy;
+  logic [3:0][7:0] slice_holding;
+
+  // A port is busy while its ingress holds a request, credit or reorder buffer
+  // entry, or while one of its flits waits in a slice's output register.
+  always_comb begin
+    port_busy = ingress_busy;
+    for (int slice = 0; slice < 4; slice++) begin
+      port_busy = port_busy | slice_holding[slice];
+    end
+  end
 
   reg_block u_reg_block (
     .clk(clk),
@@ -355,7 +366,7 @@ module faaborg_xbar
       .head_take(head_take[port]),
       .credit_return(credit_return[port]),
       .rob_release(rob_release[port]),
-      .busy(port_busy[port])
+      .busy(ingress_busy[port])
     );
 
     port_rob #(
@@ -474,6 +485,7 @@ module faaborg_xbar
         .clk(clk),
         .rst_n(attach_rst_n[stop]),
         .test_mode(test_mode),
+        .pins_rst_n(slice_pins_rst_n[SLICE]),
         .sl_req_valid(sl_req_valid[SLICE]),
         .sl_req_ready(sl_req_ready[SLICE]),
         .sl_req_flit(sl_req_flit[SLICE]),
@@ -486,7 +498,8 @@ module faaborg_xbar
         .inject_slot(inject_slot[stop]),
         .inject_grant(inject_grant[stop]),
         .credit_valid(credit_valid[stop]),
-        .credit_port(credit_port[stop])
+        .credit_port(credit_port[stop]),
+        .holding(slice_holding[SLICE])
       );
     end
   end

@@ -148,19 +148,18 @@ module reg_block (
     end
   end
 
+  // The read data is taken into reg_clk while the acknowledge is synchronized,
+  // so it has no reset and loads only on an access: a fabric reset during that
+  // time leaves it as the access left it.
   clock_gate u_fabric_rdata_gate (
     .clk(clk),
-    .enable(access || !rst_n),
+    .enable(access),
     .test_mode(test_mode),
     .gated_clk(fabric_rdata_clk)
   );
 
   always_ff @(posedge fabric_rdata_clk) begin
-    if (!rst_n) begin
-      fabric_rdata <= 32'd0;
-    end else begin
-      fabric_rdata <= read_value;
-    end
+    fabric_rdata <= read_value;
   end
 
   // configuration registers

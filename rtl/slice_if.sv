@@ -13,6 +13,8 @@ module slice_if
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
+  // the slice pins' reset gate, which drops with rst_n itself; read by the checks only
+  input  logic pins_rst_n,
 
   // slice port
   output logic sl_req_valid,
@@ -29,7 +31,10 @@ module slice_if
   output slot_t [1:0] inject_slot,
   input  logic [1:0] inject_grant,
   output logic [1:0] credit_valid,
-  output logic [1:0][1:0] credit_port
+  output logic [1:0][1:0] credit_port,
+
+  // the port whose flit waits in the output register, one bit a port
+  output logic [7:0] holding
 );
 
   localparam int ENTRY_BITS = 4 + FLIT_BITS;
@@ -145,6 +150,7 @@ module slice_if
   logic out_valid;
   logic out_clk;
   logic [143:0] out_flit;
+  logic [2:0] out_port;
 
   always_comb begin
     if (in_packet) begin
@@ -187,12 +193,18 @@ module slice_if
     .gated_clk(out_clk)
   );
 
+  // each ring side carries one port group
   always_ff @(posedge out_clk) begin
     out_flit <= served[FLIT_BITS-1:0];
+    out_port <= {serve ^ SLICE_HIGH, served[FLIT_BITS +: 2]};
   end
 
   assign sl_req_valid = out_valid;
   assign sl_req_flit = out_flit;
+
+  // The credit of a flit returns as it moves into the output register, so the
+  // port's status counts the flit here until the slice takes it.
+  assign holding = out_valid ? 8'd1 << out_port : 8'd0;
 
   // A credit goes back toward the group on the opposite direction. It leaves
   // from a register, because the pop follows sl_req_ready, which arrives late
@@ -390,7 +402,9 @@ module slice_if
     end
   end
 
-  // a sector's beats are consecutive transfers, beat 0 first
+  // A sector's beats are consecutive transfers, beat 0 first. These checks of the
+  // pins hold while the pins' reset gate is high: a slice reset with the block
+  // drops its response with rst_n, before the unit's own reset takes effect.
   logic beat0_taken;
   logic [8:0] beat0_tag;
 
@@ -405,7 +419,7 @@ module slice_if
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && pins_rst_n) begin
       if (beat0_taken) begin
         assert (sl_rsp_valid && sl_rsp_flit[RSP_BEAT] && sl_rsp_flit[RSP_PORT_LSB +: 9] == beat0_tag)
         else $error("slice %0d: beat 1 of a sector does not follow its beat 0", SLICE);
@@ -413,6 +427,11 @@ module slice_if
         assert (!sl_rsp_flit[RSP_BEAT])
         else $error("slice %0d: beat 1 without its beat 0", SLICE);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
       if (in_packet) begin
         assert (queue_ready[current_side])
         else $error("slice %0d: request packet ran dry in its queue", SLICE);
