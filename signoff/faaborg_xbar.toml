@@ -80,7 +80,7 @@ reason = "direction, address and write data are captured in reg_clk with the req
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_block.fabric_rdata"]
-reason = "read data is captured in clk before the acknowledge level changes and taken into reg_clk only after the synchronized acknowledge"
+reason = "read data has no reset and loads only on an access, on the clk edge that raises the acknowledge level, and reg_clk takes it only after the synchronized acknowledge, so it stays still until the request level falls; a fabric reset in that time clears the acknowledge but not the data, and only a request still high after the reset loads it again, with the same register's value after the reset (specification, Clock domain crossing)"
 
 # resets
 [[crossing]]
@@ -100,7 +100,7 @@ reason = "register port reset, asserted asynchronously and released through rese
 # write data bits 16 to 31 have no register behind them
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata"]
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "every configuration register is 16 bits wide, so reg_wdata[31:16] is ignored, as the interface states"
 
 # read data bits 16 to 31 that are 0 in the ID register
