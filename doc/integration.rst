@@ -287,8 +287,12 @@ Resets
 ------
 
 ``rst_n`` resets the fabric and ``reg_rst_n`` the register port front end. Both are active low
-and asserted asynchronously, and each is released through a synchronizer in its own clock. Either
-can be used alone:
+and asserted asynchronously, and each is released through a synchronizer in its own clock. At
+power-up ``reg_rst_n`` must be low for two rising edges of ``reg_clk`` before ``rst_n`` is first
+released, because the front end's request flop takes its reset only on a ``reg_clk`` edge and the
+fabric samples the request as soon as it leaves reset. After that either reset can be used
+alone, and ``reg_clk`` may stop while the register port is idle, since the fabric runs on the
+configuration it holds:
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +311,7 @@ can be used alone:
      - A request raised in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is performed
 
 The handshake outputs of the shader and slice ports drop with ``rst_n`` itself, not at the next
-edge. The release order of the two resets is free. A register access made while the fabric is in
+edge. A register access made while the fabric is in
 reset is performed after ``rst_n`` is released, and a request that a shader presents early waits
 for its ready output. The slices must be reset together with the block,
 because a write packet that was partly sent on ``sl{s}_req`` stays partial.

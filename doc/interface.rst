@@ -21,7 +21,7 @@ Clocks and resets
        rising edge.
    * - ``reg_clk``
      - in
-     - Register port clock, 200 MHz, asynchronous to ``clk``.
+     - Register port clock, any rate up to 200 MHz, asynchronous to ``clk``.
    * - ``rst_n``
      - in
      - Fabric reset, active low, asserted asynchronously, released through a synchronizer.
@@ -214,7 +214,8 @@ A slice must keep the following rules, which the block asserts in simulation:
   a write.
 * A sector's two beats are transferred on consecutive cycles, beat 0 first. To make this
   possible the block keeps ``sl{s}_rsp_ready`` high in the cycle after it accepts a beat 0,
-  and the slice must present beat 1 in that cycle.
+  and the slice must present beat 1 in that cycle, unless ``rst_n`` falls before that edge.
+  A slice reset with the block then drops beat 1.
 * Sectors may be returned in any order, for any mix of ports.
 * The slice handles requests to one address in the order it accepts them, so a read accepted
   after a write to the same sector returns the written bytes.
@@ -227,7 +228,7 @@ The register port runs on ``reg_clk`` with a four-phase handshake. The master ra
 access in the fabric clock domain and raises ``reg_ack``. For a read, ``reg_rdata`` is valid
 while ``reg_ack`` is high. The master then drops ``reg_req`` and the block drops ``reg_ack``.
 The master raises ``reg_req`` again only after ``reg_ack`` is low. An access takes a few cycles
-of each clock, about 30 ns at the nominal rates.
+of each clock, about 30 ns with ``reg_clk`` at 200 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +295,8 @@ Configuration registers are reset by ``rst_n`` only.
      - ``STATUS``
      - RO
      -
-     - [7:0] port ``p`` busy, [8] idle (no port busy)
+     - [7:0] port ``p`` busy, [8] idle (no port busy), as at one ``clk`` edge between the
+       rise of ``reg_req`` and the rise of ``reg_ack``, at most one cycle late
    * - 0x08 + ``p``
      - ``CREDIT_LIMIT{p}``
      - RW
@@ -333,8 +335,13 @@ Where requests meet
      - The order is free. A read returns the bytes from either before or after the other
        port's write.
    * - Two ports, one slice
-     - The ports of a group are served round robin for each ring direction. Every waiting
-       request leaves within a bounded time. The order between ports is free.
+     - The ports of a group are served round robin for each ring direction, and the turn
+       passes on once the port holding it has sent. While that port waits for the group's
+       flit credits for its slice, the turn stays and only requests for the other slice of
+       the direction may go. A waiting request therefore leaves after at most one request of
+       each of the other three ports of its group, apart from those that go while the port
+       holding the turn waits for credits, which come back as the slices take flits. The
+       order between ports is free.
    * - Reads of both port groups for one slice
      - The order between the groups is free. While each group has 8 or more reads sent to the
        slice and not yet answered, the block sends the two groups' reads to the slice in turn
@@ -373,11 +380,19 @@ stays partial, so the slices must be reset together with the block, and a slice 
 present a response to a request accepted before the reset. A shader whose write packet was
 partly accepted on ``sh{p}_req`` drops the rest of that packet and, after the reset, starts
 again with a header. A register access whose handshake spans a fabric reset is performed
-after the reset ends. A write then lands on the reset value, and it may be performed twice.
+after the reset ends, and a write then lands on the reset value. An access whose ``reg_ack``
+rises before ``rst_n`` falls, or within three ``reg_clk`` cycles after it, may have been
+performed before the reset only, because its acknowledge may already be in the ``reg_clk``
+synchronizer when the reset falls. Such a write is undone by the reset, and such a read returns
+the value from before the reset. A later ``reg_ack`` means that the access was performed after
+the reset. An access can be performed both before and after the reset, so a write may be
+performed twice and a read may return the value from after the reset.
 
 A register port reset (``reg_rst_n`` alone) returns the register front end to idle and drops
-``reg_ack``. The configuration registers and all traffic are untouched. An access in progress
-may or may not have been performed. The master restarts it after the reset. A request raised
+``reg_ack`` at the next rising edge of ``reg_clk``. The configuration registers and all traffic
+are untouched. An access in progress may or may not have been performed. The master restarts it
+after the reset, and a ``reg_req`` held high through the reset is taken as a new access after
+it. A request raised
 in the first ``reg_clk`` cycle after ``reg_rst_n`` rises is performed normally.
 
 Performance

@@ -424,8 +424,10 @@ as its header has left, because each flit position is refilled only after it has
    * - 2
      - ``sh{p}_req_ready`` high again, the next header can be accepted
 
-``busy`` (the ``STATUS`` bit of the port) is registered from the queue, the credit counters
-and the ROB count.
+``busy`` is registered from the queue, the credit counters and the ROB count. A flit's credit
+comes back when it moves into a slice's output register, so each ``slice_if`` also drives a
+one-hot ``holding`` vector for the port whose flit waits there, and the ``STATUS`` bit of the
+port is the OR of the two.
 
 local_xbar
 ~~~~~~~~~~
@@ -796,12 +798,17 @@ An entry is held from the cycle its read leaves ``port_ingress`` until the cycle
 1 leaves the port. Without contention that is 5 cycles to ``sl{s}_req`` on two hops, the
 slice's own latency ``L`` from request transfer to beat 0 transfer, 11 cycles of read latency
 (see `Latency`_) and one cycle to free the entry, 17 + ``L`` cycles in all. A lone port reading
-at one beat per cycle starts a read every 2 cycles, so 64 entries keep it at full rate while::
+at one beat per cycle starts a read every 2 cycles, so 64 entries would keep it at full rate
+while (17 + ``L``) / 2 <= 64, that is ``L`` <= 111 cycles. The hop count sets the real bound. A
+port of group 0 reading consecutive sectors (hash select 0) goes one hop and then two in turn,
+and at ``L`` = 111 it gets 7,938 beats in 8,000 cycles, since its round trip is one entry short
+about once in 129 cycles. A lone port therefore keeps one beat per cycle up to ``L`` = 110
+cycles (103 ns), whichever group it is in.
 
-   (17 + L) / 2 <= 64, that is L <= 111 cycles (104 ns)
-
-Beyond that the lone port gets 128 / (17 + ``L``) beats per cycle. Under the all-port load each
-port starts a read every 4 cycles and 64 entries cover ``L`` up to 239 cycles (224 ns).
+Beyond that the lone port gets about 128 / (17 + ``L``) beats per cycle. Under the all-port
+load each port starts a read every 4 cycles and the round trip is two cycles longer than
+17 + ``L``, so 64 entries keep the block at 64 B per cycle up to ``L`` = 237 cycles (222 ns).
+At 238 cycles it delivers 63.08 B per cycle.
 
 The read-out needs two spare sectors behind the SRAM output. The read-out uses every other
 edge to keep one beat per cycle flowing, and a write-first can take one of those edges. With
@@ -1121,7 +1128,7 @@ A later RTL change needs a reason from a report, a review finding or a failing t
 listed with that reason in the run records. The outline stays as above through every such
 change, and ``flow/floorplan.py`` keeps it.
 
-Three changes came after the first freeze (1818264), and the RTL of 31688c7 is the frozen RTL
+Four changes came after the first freeze (1818264), and the RTL of 9ec233c is the frozen RTL
 from then on:
 
 .. list-table::
@@ -1141,6 +1148,13 @@ from then on:
    * - 31688c7
      - The alternation wait ends on the fourth cycle
      - Design review DR18
+   * - 9ec233c
+     - ``fabric_rdata`` without reset, ``STATUS`` counts a flit in a slice's output
+       register, and the slice response checks hold only while the slice pins' reset gate
+       is high
+     - Failing bench cases: a read acknowledged just after a fabric reset returned 0,
+       ``STATUS`` read idle while a write's last beat waited at a slice port, and a legal
+       reset between a sector's two beats fired a check
 
 Run 15 rebuilt the RTL of 31688c7 from committed files, and its floorplan keeps the die above at
 46.20% starting utilization.
@@ -1214,9 +1228,10 @@ Clock gating
 ~~~~~~~~~~~~
 
 Registers of about 16 or more flops that share an enable are clocked through ``clock_gate``.
-The RTL has 216 gates, mostly one per queue entry. Every gate opens while its domain is in
-reset (its enable is ORed with the inverted synchronized reset), so a gated register always
-takes its synchronous reset. ``test_mode`` opens every gate through the cell's ``SE`` pin.
+The RTL has 216 gates, mostly one per queue entry. Every gate of a register with a reset opens
+while its domain is in reset (its enable is ORed with the inverted synchronized reset), so a
+gated register always takes its synchronous reset. The gate of the fabric's read data stays
+shut in reset, because that register has no reset. ``test_mode`` opens every gate through the cell's ``SE`` pin.
 
 One gate is deliberately not opened by reset. The front end's held copy of the register access
 has no reset, and its gate stays closed during a register-port reset, because the fabric side
@@ -1250,6 +1265,14 @@ side samples them. The held access is loaded in the same ``reg_clk`` edge that r
 request level, and the fabric uses it at the earliest two ``clk`` edges later, after the level has
 passed both synchronizer stages. The read data is loaded in the same ``clk`` edge that raises
 the acknowledge level and is sampled at least two ``reg_clk`` edges later.
+
+The read data register ``fabric_rdata`` has no reset and loads only on an access, so a fabric
+reset leaves it as the access left it while the acknowledge is still crossing. A request that is
+still high when the fabric leaves reset is performed again (see the Reset section of the
+interface document), and that access loads the register again with the value of the same
+register after the reset. Such a load can fall close to the ``reg_clk`` edge that takes the
+word, so a read that spans a fabric reset in this way can return a word mixed from the values
+before and after the reset.
 
 Every path between the two clocks is bounded by ``set_max_delay -ignore_clock_latency`` of one
 fabric period (937.5 ps) with ``set_false_path -hold``, which keeps each held value settled a
