@@ -272,6 +272,8 @@ module faaborg_xbar_tb;
   bit rsp_stop [SLICES] = '{default: 1'b0};
   bit [SLICES-1:0] port_held [PORTS] = '{default: '0};
   bit stall_in_write [SLICES] = '{default: 1'b0};
+  bit stall_before_beat1 [SLICES] = '{default: 1'b0};
+  bit rsp_drop_at_reset = 1'b0;
   bit pair_lock = 1'b0;
   longint paired_starts = 0;
   int rx_state [SLICES] = '{default: 0};
@@ -734,6 +736,7 @@ module faaborg_xbar_tb;
       default: sl_req_ready[s] <= chance(req_percent[s]);
     endcase
     if (stall_in_write[s] && rx_state[s] != 0) sl_req_ready[s] <= 1'b0;
+    if (stall_before_beat1[s] && rx_state[s] == 2) sl_req_ready[s] <= 1'b0;
   endtask
 
   // shader request side
@@ -965,6 +968,9 @@ module faaborg_xbar_tb;
     if (powerup_edges >= 4 && rst_n === 1'b0) check_handshakes_low("50 ps after rst_n fell");
   end
 
+  // A slice reset with the block drops a response it is presenting at once.
+  always @(negedge rst_n) if (rsp_drop_at_reset) sl_rsp_valid = '0;
+
   always @(posedge clk) begin
     cycle++;
     if (rst_n !== 1'b1 && powerup_edges < 4) powerup_edges++;
@@ -1007,6 +1013,16 @@ module faaborg_xbar_tb;
       fail($sformatf("watchdog: %s ran %0d cycles;%s", test_name, cycle, pending_summary()));
       finish_run();
     end
+  end
+
+  // reg_ack rises, and the time of the first since ack_mark was taken
+  int ack_rises = 0;
+  int ack_mark = 0;
+  realtime ack_first_time = 0.0;
+
+  always @(posedge reg_ack) begin
+    ack_rises++;
+    if (ack_rises == ack_mark + 1) ack_first_time = $realtime;
   end
 
   // register port handshake
@@ -1211,6 +1227,7 @@ module faaborg_xbar_tb;
       rsp_gap_percent[s] = 0;
       rsp_stop[s] = 1'b0;
       stall_in_write[s] = 1'b0;
+      stall_before_beat1[s] = 1'b0;
     end
     for (int p = 0; p < PORTS; p++) begin
       port_held[p] = '0;
@@ -1888,6 +1905,34 @@ module faaborg_xbar_tb;
     test_slice_limits();
     test_hash_changes();
     expect_idle_status("registers");
+    status_last_beat_held();
+  endtask
+
+  // Each port writes to a slice that takes the header and beat 0 and then holds beat 1.
+  task automatic status_last_beat_held();
+    int slice;
+    int waited;
+    default_models();
+    for (int p = 0; p < PORTS; p++) begin
+      slice = (p + 1) % SLICES;
+      stall_before_beat1[slice] = 1'b1;
+      issue_write(p, slice_address(p, 3, slice), random_sector(), '1);
+      waited = 0;
+      while ((rx_state[slice] != 2 || sl_req_valid[slice] !== 1'b1) && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (rx_state[slice] != 2 || sl_req_valid[slice] !== 1'b1)
+        fail($sformatf("beat 1 of a write of sh%0d is not waiting at sl%0d_req", p, slice));
+      wait_cycles(20);
+      reg_expect(REG_STATUS, 32'd1 << p, $sformatf("STATUS with beat 1 of a write of sh%0d waiting at sl%0d_req", p, slice));
+      if (rx_state[slice] != 2 || sl_req_valid[slice] !== 1'b1)
+        fail($sformatf("beat 1 of a write of sh%0d left sl%0d_req while it was held", p, slice));
+      stall_before_beat1[slice] = 1'b0;
+      drain("beat 1 released");
+      expect_idle_status($sformatf("beat 1 of sh%0d taken by slice %0d", p, slice));
+    end
+    readback("beat 1 held");
   endtask
 
   // A request presented together with the release, held by the shader until ready rises.
@@ -2028,6 +2073,134 @@ module faaborg_xbar_tb;
     readback("reset");
     expect_idle_status("reset");
     reg_held_across_reset();
+    reads_across_reset();
+    reset_between_beats();
+  endtask
+
+  // A register read whose handshake spans a fabric reset of three cycles, with rst_n
+  // falling offset ns after reg_req rises. Shaders drop their traffic at the reset.
+  task automatic read_across_reset(input bit [7:0] addr, input real offset, output bit [31:0] data, output realtime ack_delay);
+    realtime fell;
+    ack_mark = ack_rises;
+    fell = 0.0;
+    fork
+      reg_read_word(addr, data);
+      begin
+        @(posedge reg_req);
+        #(offset);
+        rst_n = 1'b0;
+        fell = $realtime;
+        abandon_traffic();
+        golden = memory;
+        written.delete();
+        repeat (3) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        release_cycle = cycle;
+      end
+    join
+    ack_delay = ack_first_time - fell;
+  endtask
+
+  // The reset is swept over the time the read spends in the fabric and on its way back, so
+  // some points catch the acknowledge in the reg_clk synchronizer. ID is read with the
+  // fabric idle, and RESERVE, set away from its reset value, in mid-traffic.
+  task automatic reads_across_reset();
+    bit [7:0] addr;
+    bit [31:0] value_before;
+    bit [31:0] value_after;
+    bit [31:0] data;
+    realtime delay;
+    realtime earliest;
+    realtime latest;
+    int late;
+    int earlier;
+    int neither;
+    int twice;
+    default_models();
+    make_pools(32, 8);
+    for (int kind = 0; kind < 2; kind++) begin
+      addr = kind == 0 ? REG_ID : REG_RESERVE;
+      value_after = kind == 0 ? ID_VALUE : RESERVE_RESET;
+      late = 0;
+      earlier = 0;
+      neither = 0;
+      twice = 0;
+      earliest = 1000.0;
+      latest = -1000.0;
+      for (int point = 0; point <= 30; point++) begin
+        value_before = value_after;
+        if (kind == 1) begin
+          for (int p = 0; p < PORTS; p++) begin
+            stream[p] = STREAM_MIX;
+            write_percent[p] = 30;
+          end
+          wait_cycles(40);
+          value_before = 32'h0000_1300 + 32'(point);
+          reg_write_word(REG_RESERVE, value_before);
+        end
+        read_across_reset(addr, 10.0 + 0.5 * point, data, delay);
+        if (delay > 0.0) begin
+          late++;
+          if (delay < earliest) earliest = delay;
+          if (delay > latest) latest = delay;
+        end
+        if (data === value_before && value_before !== value_after) earlier++;
+        if (data !== value_before && data !== value_after) begin
+          neither++;
+          fail($sformatf("register %h reads %h across a fabric reset %.1f ns after reg_req rose, expected %h or %h",
+                         addr, data, 10.0 + 0.5 * point, value_before, value_after));
+        end
+        wait_cycles(10);
+        if (ack_rises - ack_mark > 1) twice++;
+      end
+      $display("reads across a fabric reset, register %h: %0d of 31 points with reg_ack rising after rst_n fell (%.3f to %.3f ns after), %0d returning the value from before the reset, %0d with a word neither before nor after it, %0d acknowledged twice",
+               addr, late, earliest, latest, earlier, neither, twice);
+      if (late == 0) fail($sformatf("reads across a fabric reset, register %h: reg_ack never rose after rst_n fell", addr));
+    end
+    default_models();
+    drain("reads across a fabric reset");
+    readback("reads across a fabric reset");
+    expect_idle_status("reads across a fabric reset");
+  endtask
+
+  // A fabric reset between the two beats of a sector. The slice, reset with the block,
+  // drops beat 1 as rst_n falls, at three points of the cycle after beat 0.
+  task automatic reset_between_beats();
+    int port;
+    int slice;
+    int waited;
+    default_models();
+    fixed_latency(2);
+    rsp_drop_at_reset = 1'b1;
+    for (int point = 0; point < 3; point++) begin
+      port = point * 3;
+      slice = point + 1;
+      issue_read(port, slice_address(port, 5, slice));
+      waited = 0;
+      do begin
+        @(posedge clk);
+        #0.05;
+        waited++;
+      end while (last_beat0[slice] != cycle && waited < 200);
+      if (last_beat0[slice] != cycle) fail($sformatf("reset between beats: sl%0d sent no beat 0", slice));
+      else if (sl_rsp_valid[slice] !== 1'b1 || sl_rsp_flit[slice][137] !== 1'b1)
+        fail($sformatf("reset between beats: sl%0d does not present beat 1", slice));
+      #(0.35 * point);
+      rst_n = 1'b0;
+      abandon_traffic();
+      golden = memory;
+      written.delete();
+      repeat (4) @(negedge clk);
+      rst_n = 1'b1;
+      release_cycle = cycle;
+      wait_cycles(8);
+      issue_read(port, slice_address(port, 5, slice));
+      issue_read(port, slice_address(port, 6, (slice + 1) % SLICES));
+      drain("reads after a reset between beats");
+    end
+    rsp_drop_at_reset = 1'b0;
+    expect_idle_status("reset between beats");
   endtask
 
   // The front end keeps the fields it took when the access started, and the fabric
