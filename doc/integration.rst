@@ -7,15 +7,12 @@ on its south edge to four memory-channel slices on its north edge. It is one fla
 ``reg_clk`` at 200 MHz. Signals use M1 to M7 and power uses M8 and M9. Every third M7 track is
 left to the top level. What the pins do is specified in the document *Faaborg-XBAR interface*.
 
-Release 1.0 is commit cdf774b, taken from the final database of run 16. Run 16 rebuilt the frozen
-RTL of 31688c7 from committed files after run 15's databases were lost with their machine, and it
-repeats run 15 figure for figure: the record check of its ``make signoff`` compared every figure of
-run 15's whole run and all agreed. So the figures of run 15 below are also the release's. Where
-run 15 gave no figure, the figure of an earlier run stays with that run's name. ``make signoff`` of
-the release ended SIGNOFF OPEN (29 checks passed, goals open on the all-port read), and
-``signoff run --release`` ended SIGNOFF FAIL on goals alone, since nothing may be open at a
-release. The block is not signed off, and the open items are listed at the end. Figures marked
-*(release run)* belong to the layout and would change with a later release.
+Release 1.1 is commit e93405d, taken from the final database of run 17, the layout of the RTL of
+9ec233c. ``make signoff`` of the release ended SIGNOFF FAIL: 27 checks passed, goals stayed open on the all-port
+read, and drc failed on one V1 spacing marker that an ECO has yet to remove. The block is not signed off, and
+the open items are listed at the end. Where run 17 gave no figure, the figure of an earlier run
+stays with that run's name. Figures marked *(release run)* belong to the layout and would change
+with a later release.
 
 Pins
 ----
@@ -159,17 +156,13 @@ at all its M9 pin shapes as ideal sources:
      - Left for the top, up to the block's M9 pins
      - Source
    * - ``VDD``
-     - 2.46% (17.3 mV)
-     - 0.54% (about 3.8 mV)
-     - run 10, ``signoff`` ir, at 113.8 mW at TT on ``test=workload``, not read in run 15
-       *(release run)*
+     - 2.47% (17.3 mV)
+     - 0.53% (about 3.7 mV)
+     - run 17, ``signoff`` ir, at 120.1 mW at TT on ``test=workload`` *(release run)*
    * - ``VSS``
      - 2.43% (17.0 mV)
      - 0.57% (about 4.0 mV)
-     - run 10, as above, not read in run 15 *(release run)*
-
-The release run (run 16, ``signoff`` ir, 2 of 2 items) reads a worst drop of 2.46% (17.2 mV) at
-119.7 mW on ``test=workload``, which leaves 0.54% to the top, as in the table from run 10.
+     - run 17, as above *(release run)*
 
 The SRAMs count 3 mW each on top of their Liberty view, which has no leakage, so the block's
 power and drop are estimates.
@@ -189,22 +182,18 @@ top must balance its own registers to it:
      - Registers on port paths, against the mean
      - Source
    * - ``clk``
-     - 428.9 / 477.1 / 517.1 ps, SRAM clock pins 467.2 to 497.9 ps
-     - within 24.6 ps (the limit is 46.9 ps, 5% of the period)
-     - Registers from run 15's final database (``implementation_report.py`` in ``make
-       signoff``), SRAM clock pins from run 15's routed database before the ECO stage
-       (``implementation_report.py``). Port registers from run 10, ``signoff`` clocks, not read
-       in run 15. *(release run)*
+     - 438.7 / 478.8 / 518.9 ps, SRAM clock pins 451.0 to 498.7 ps
+     - within 36.1 ps (the limit is 46.9 ps, 5% of the period)
+     - run 17's final database, ``implementation_report.py`` in ``make signoff`` and
+       ``signoff`` clocks *(release run)*
    * - ``reg_clk``
-     - 88.4 to 101.2 ps
-     - within 7.4 ps
-     - run 10, routed and extracted, ``implementation_report.py`` and ``signoff`` clocks, not
-       read in run 15 *(release run)*
+     - 85.6 / 95.3 / 99.2 ps
+     - within 7.8 ps
+     - as above *(release run)*
 
-Run 15's ``signoff`` clocks passed (16 of 16 items), but the port-register spread and the
-``reg_clk`` latencies of that run were not read. The earliest ``clk`` register is the fabric
-reset synchronizer, which is clocked early on purpose. Latencies at TT and FF were not read in
-run 10 or run 15.
+The earliest ``clk`` register is the fabric reset synchronizer, which is clocked early on
+purpose. At TT and FF the port registers lie within 27.4 and 24.7 ps of the mean (``signoff``
+clocks), and the latencies themselves were not read there.
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the
 clock pin. The SDC gives each budget against the register whose arrival is nearest that mean.
@@ -383,26 +372,15 @@ that copy shows it, and the reserved-track check refuses it. A copy of the ``SS_
 20 ps taken off the setup of ``sh6_req_flit[30]`` and off the clock-to-output of
 ``sh5_rd_data[64]`` (``tests/cases/altered_timing_model.py``) is refused on exactly those two arcs.
 
-Both checks and their refusals ran on run 15's final database in ``make signoff``. The
-reserved-track check passed (9 of 9 items). The timing-model check failed. The models read output
-setup up to 5.2 ps (FF) and 11.8 ps (``SS_aged``) under the block's own timing on 1,662 of 1,676
-arcs, while the input arcs agree within 1 ps. The cause was found afterwards on the platform's
-gcd (``make views-model-load``). The SDC's ``at_mean_arrival`` updates timing while the 4 fF
-output load applies, and ``write_timing_model`` keeps those driver delays and adds its own load
-table on top. ``flow/views.tcl`` now leaves ``set_load`` out of the model session, and on gcd its
-model agrees with the block within 0.25 ps where the loaded one reads 6.45 ps over. The block's
-models have not been written again yet. At FF the model reads up to
-55.3 ps more hold slack at the outputs than the block. ``make views-refuses`` failed too. Its
-jog case first stopped with a SystemExit of ``reserved_track_jog.py`` under ``openroad -python``,
-which was fixed after the run, and the jog is then refused. The altered model is refused on other
-arcs than the two it names, because of the mismatch above. No view is committed yet
-*(release run)*.
-
-Before that, both checks had run only on the placed database of the rebuild, with placement
-estimates in place of SPEF. There the models of all three corners had agreed with the block within
-1 ps on all 1,676 judged arcs, and hold at the outputs read up to 195.4 ps (``SS_aged``), 105.9 ps
-(TT) and 65.9 ps (FF) optimistic on the unbuffered clock nets of that database. Output hold at
-``SS_aged`` and TT was not read on the final database.
+Both checks and their refusals ran on run 17's final database in ``make signoff``. The
+reserved-track check passed all 14 items, with the built and the committed abstract. The
+timing-model check failed. Every input arc and every output with a short port wire agrees within
+1 ps, but 477 (``SS_aged``), 422 (TT) and 356 (FF) of 1,676 arcs differ by more than 1 ps, each an
+output where the model reads more setup slack than the block, by up to 5.1, 5.8 and 6.2 ps
+(``scan_out[13]``, 85 um of port wire from its driver). ``write_timing_model`` takes an output's
+load as lumped at the driver, without the port wire's resistance. At the outputs the models read
+up to 116.7, 83.1 and 67.4 ps more hold slack than the block. ``make views-refuses`` passed. The
+committed views carry these misses *(release run)*.
 
 Rebuilding the graded libraries
 -------------------------------
@@ -427,10 +405,10 @@ differs means the kit differs from the one the block was closed on.
 Sign-off results
 ----------------
 
-Run 15's whole ``signoff`` run ended SIGNOFF FAIL. Its one failing item was the pending row of
-``electrical``, which no longer had a miss under it and was removed after the run, and ``goals``
-stayed open on the all-port read. Equivalence, gate-level tests, crossings, LVS, DRC, IR drop
-and clocks passed. The figures that concern the top:
+Run 17's whole ``signoff`` run (``make signoff`` of the release) ended SIGNOFF FAIL. Its one
+failing check was ``drc``, on a single V1 corner-to-corner spacing marker (V1.S.2 at 263.95,
+181.27 um), and ``goals`` stayed open on the all-port read. Equivalence, gate-level tests,
+crossings, LVS, IR drop, clocks and routing passed. The figures that concern the top:
 
 .. list-table::
    :header-rows: 1
@@ -439,24 +417,26 @@ and clocks passed. The figures that concern the top:
      - Figure
      - Source
    * - Setup, every corner in both modes
-     - met, worst +2.2 ps
-     - run 15, ``signoff`` slack (42 of 42 items) *(release run)*
+     - met, worst +5.5 ps
+     - run 17, ``signoff`` slack (42 of 42 items) *(release run)*
    * - Hold, every corner in both modes
-     - met, worst +4.5 ps
-     - run 15, ``signoff`` slack *(release run)*
+     - met, worst +5.0 ps (FF)
+     - run 17, ``signoff`` slack *(release run)*
    * - Slew, capacitance and fanout
      - met at every corner in both modes
-     - run 15, ``signoff`` electrical *(release run)*
+     - run 17, ``signoff`` electrical *(release run)*
    * - Clock slew at ``SS_aged``
-     - 55.1 ps, no clock pin over 60 ps
-     - run 15, ``implementation_report.py`` in ``make signoff`` *(release run)*
+     - 58.0 ps, no clock pin over 60 ps
+     - run 17, ``implementation_report.py`` in ``make signoff`` *(release run)*
+   * - Port-register skew of ``clk`` at ``SS_aged``
+     - 36.1 ps against the mean (limit 46.9 ps)
+     - run 17, ``signoff`` clocks *(release run)*
    * - Power
-     - 119.7 mW on ``test=workload``
-     - run 15, ``signoff`` power *(release run)*
+     - 120.1 mW on ``test=workload``
+     - run 17, ``signoff`` power *(release run)*
    * - DRC
-     - pass (3 of 3 items). Run 10's deck ran on 166 of 828 windows, and run 15's window count
-       was not read.
-     - run 15 and run 10, ``signoff`` drc *(release run)*
+     - fail: one V1.S.2 marker, deck on 166 of 828 windows
+     - run 17, ``signoff`` drc *(release run)*
 
 Open items
 ----------
@@ -467,22 +447,26 @@ Open items
    * - Item
      - Figure
      - Source
+   * - DRC
+     - one V1 corner-to-corner spacing marker at (263.95, 181.27); an ECO that reroutes the
+       nets there has not been run
+     - run 17, ``signoff`` drc *(release run)*
    * - All-port read throughput
      - 63.998 B per cycle against 64 (one beat of 32,000 in the window), 0.5 beat on the least
        port against 0.5
-     - run 15, ``signoff`` goals (open), ``test=workload`` on 31688c7
+     - run 17, ``signoff`` goals (open), ``test=workload`` on 9ec233c
    * - Clock trunk below M6
-     - 473.3 um beyond pin-access stubs on 180 of 713 trunk nets, and 564.8 um in stubs. Run 10's
-       trunk was 5,910.5 um on M6 and 5,574.3 um on M7, and run 15's trunk by layer was not read.
-     - run 15, final database, ``clock_wires.py`` in ``make signoff`` *(release run)*
+     - 485.0 um beyond pin-access stubs on 178 of 649 trunk nets, and 525.3 um in stubs; trunk
+       7,054.8 um on M6 and 6,223.5 um on M7
+     - run 17, final database, ``clock_wires.py`` in ``make signoff`` *(release run)*
    * - Timing models
-     - output setup up to 5.2 ps (FF) and 11.8 ps (``SS_aged``) under the block's own timing on
-       1,662 of 1,676 arcs, so no view is committed. The cause (the SDC's output load in the
-       model session) is fixed in ``flow/views.tcl`` and not yet run on the block
-     - run 15, ``make views-check`` *(release run)*
+     - outputs at the end of long port wires up to 5.1 (``SS_aged``), 5.8 (TT) and 6.2 ps (FF)
+       optimistic in setup, on 477, 422 and 356 of 1,676 arcs over 1 ps
+     - run 17, ``make views-check`` *(release run)*
    * - Hold at the top from the block's outputs
-     - the models give the late clock-to-output only, and the FF model reads up to 55.3 ps more
-       hold slack at the outputs than the block, so time these paths flat or keep that margin
-     - run 15, ``make views-check`` *(release run)*
+     - the models give the late clock-to-output only, and read up to 116.7 (``SS_aged``), 83.1
+       (TT) and 67.4 ps (FF) more hold slack at the outputs than the block, so time these paths
+       flat or keep that margin
+     - run 17, ``make views-check`` *(release run)*
 
 Flat timing of the block inside a top was not run.

@@ -1202,7 +1202,7 @@ one plain flop that is placed among the flops it resets. The synchronizer's outp
 crosses the die only to 41 flops, in a cycle of its own, and each unit's reset tree stays
 inside the unit. In run 12 the single synchronizer output drove the slice request queues'
 clock-gate enables across the die in the same cycle and read -37.1 ps at ``SS_aged``. With the
-stages, run 15 meets setup and hold at every corner in both modes, at worst +2.2 ps and +4.5 ps
+stages, run 17 meets setup and hold at every corner in both modes, at worst +5.5 ps and +5.0 ps
 (``signoff`` slack).
 Every stage has the same depth, so all units leave reset on the same edge and the phase of the
 ROB's read edge is unchanged. The stage adds one cycle at both ends. The units take the reset
@@ -1414,7 +1414,7 @@ cross them.
 
 Static IR drop is held to 3% of the supply on each rail. Signoff adds 3 mW per SRAM, 24 mW in
 all, on top of what the SRAM's Liberty view gives, which has no leakage and a fixed energy per
-access. The power of run 15 is 119.7 mW on ``test=workload`` (``signoff`` power).
+access. The power of run 17 is 120.1 mW on ``test=workload`` (``signoff`` power).
 
 Clock tree
 ----------
@@ -1442,9 +1442,9 @@ The registers behind a copy arrive one gate delay after the free-running registe
 leaf net. After the tree is built, every branch is compared with a common target near the latest
 register group, and a branch that is early gets a chain of buffers at its input, placed as high
 in the tree as it can go without making another register late. The SRAM clock pins join the
-flops' tree and are balanced with it, with no separate macro tree. In run 15's final database
-the ``clk`` registers see 428.9 to 517.1 ps of latency at ``SS_aged`` (mean 477.1 ps), and the
-worst clock slew is 55.1 ps (``implementation_report.py`` in ``make signoff``).
+flops' tree and are balanced with it, with no separate macro tree. In run 17's final database
+the ``clk`` registers see 438.7 to 518.9 ps of latency at ``SS_aged`` (mean 478.8 ps), and the
+worst clock slew is 58.0 ps (``implementation_report.py`` in ``make signoff``).
 
 After balancing, every clock net is read against 50 ps rather than 60 ps, which leaves 10 ps for
 the routed wire. A slow net's driver is upsized a step at a time up to ``BUFx16f``, and if it
@@ -1468,8 +1468,8 @@ placement estimates and the routed, extracted layout of run 09.
      - 10 ps (15 ps up to run 14)
      - 14 ps lost on SRAM write data at ``FF``
 
-With the 10 ps hold margin the tree stage of run 15 left 17,833 hold buffers in 196,075
-instances, against 38,130 hold buffers in 215,863 instances at 15 ps in run 14.
+With the 10 ps hold margin the tree stage of run 17 left 17,812 hold buffers (run 15: 17,833 in
+196,075 instances), against 38,130 hold buffers in 215,863 instances at 15 ps in run 14.
 
 Repair after routing
 --------------------

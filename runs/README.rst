@@ -8,8 +8,8 @@ the synthesized cell area plus the eight SRAMs (12,139 um2) for run 01, and the 
 runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make picture``
 (``scripts/layout_picture.tcl``) and reduced to 16 colours with ImageMagick's
 ``convert -colors 16`` before they are committed. ``signoff.csv`` holds the figures that
-``signoff run --record`` wrote for run 10, which its ``record`` check compares later runs with
-(how it was written is in ``r10_rebuild.rst``, "Whole sign-off run").
+``signoff run --record`` wrote for run 17 (``r17_signoff.rst``), which its ``record`` check
+compares later runs with.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +183,13 @@ runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make
      - none after detailed route (8 iterations)
      - as run 15; 188,969 cells placed
      - ``r16_rebuild.rst``, ``r16_signoff.rst``, ``r16_final.png``
+   * - 17
+     - 9ec233c, flow e961806, ECO stage f8c91a5
+     - final stage; ``make signoff`` with ``RECORD=1`` on e93405d (release 1.1): SIGNOFF FAIL (27 passed; drc failed on one V1.S.2 marker; goals open)
+     - -0.4 (placed, after repair); +10.02 after repair at global-route parasitics; +14.95 routed, +5.49 after the ECO (flow extraction); +5.5 ps whole signoff run
+     - 0.0
+     - +10.00 ps at global-route parasitics (529 hold buffers); -3.37 ps routed, +4.77 ps after the ECO; +5.0 ps at FF (whole signoff run)
+     - none, 26.26% of resources
+     - none after detailed route (5 iterations); 1 marker of V1.S.2 in signoff drc
+     - die 79,196 um2 at 46.21%; 17,812 hold buffers after the tree; 188,905 cells placed
+     - ``r17_rebuild.rst``, ``r17_signoff.rst``, ``r17_final.png``

@@ -5,98 +5,100 @@ slices. Requests cross two local crossbars onto a six-stop bidirectional ring, a
 back through eight reorder buffers, each a 64x256 SRAM, in request order. The block is one flat
 level, `faaborg_xbar`, in ASAP7 at 1066.7 MHz (937.5 ps) on aged slow-corner libraries.
 
-![Final layout of run 16 (frozen RTL of 31688c7, flow e961806, ECO stage of f8c91a5), make picture on 6_final.odb](runs/r16_final.png)
+![Final layout of run 17 (RTL of 9ec233c, flow e961806, ECO stage of f8c91a5), make picture on 6_final.odb](runs/r17_final.png)
 
-**Status: not signed off; release 1.0 is made from run 16 as not signed off.** The frozen RTL of
-31688c7 was rebuilt from committed files as run 15 and, after that machine and its databases were
-lost, again as run 16 (`runs/r16_rebuild.rst`), which repeats run 15 figure for figure at the same
-thread counts: routed in detail without a violation, ECO stage in two rounds (433 hold buffers, 25
-slew buffers, 41 clock-buffer steps, one threshold-flavour step), setup +4.46 ps and hold +3.43 ps
-on the stage's own extraction. `make signoff` ran on a clean clone of the release commit cdf774b
-with run 16's build folder (`runs/r16_signoff.rst`): SIGNOFF OPEN, 29 checks passed (slack 42 of
-42 items, electrical, clocks, drc, lvs, routing, equiv, gatesim, ir, power, rebuilt, and record
-against run 15's figures, among them) and goals open on the all-port read; of the project's own
-checks 14 passed and views-check and clock-wires failed. `signoff run --release` beside it:
-SIGNOFF FAIL, only because goals may not be open at a release (29 passed; `runs/r16_release.txt`).
+**Status: not signed off; release 1.1 is made from run 17 as not signed off.** Three defects were
+found at the pins of the RTL of 31688c7 and mended in 9ec233c: a register read acknowledged just
+after a fabric reset returned 0, `STATUS` read a port idle while its write's last beat waited at a
+slice port, and a legal reset between a sector's two beats fired a slice check. The testbench has
+a case for each that fails on the earlier RTL. Run 17 laid out the new RTL from committed files
+with the unchanged flow (`runs/r17_rebuild.rst`): routed in detail without a violation, ECO stage
+in two rounds, setup +5.49 ps and hold +4.77 ps on the stage's own extraction. `make signoff` ran
+with `RECORD=1` on a clean clone of e93405d with run 17's build folder (`runs/r17_signoff.rst`):
+SIGNOFF FAIL, 27 checks passed (slack 42 of 42 items, electrical, clocks, lvs, routing, equiv, gatesim, ir, power and rebuilt among them), goals open on the all-port read, and drc failed on one V1 corner-to-corner spacing marker (V1.S.2 at 263.95, 181.27), which is now listed as open; the run wrote its figures to `runs/signoff.csv`. Of the project's own checks 12 passed and views-check, clock-wires and clock-guides failed. `signoff run --release` was started beside it
+and stopped after 16 minutes, before its memory-heavy checks, because the two runs together left
+under 8 GB free, so no release verdict was read for 1.1.
 
-Open, each in `signoff/pending` with its figure and cause: the all-port read (63.998 against
-64 B per cycle, one beat of 32,000 in the window), the clock trunk below M6 (473.3 um on 180 of 713
-trunk nets, short nets into balancing buffers), and the timing models (outputs at the end of long
-port wires up to 5.1, 5.8 and 6.2 ps optimistic at `SS_aged`, TT and FF, because the model lumps
-the load at the driver; run 15's 5 to 12 ps pessimism came from the SDC's output load in the model
-session and is fixed). After the signoff run of cdf774b, `reserved_tracks.py` was mended (b4b00e1):
-it could not load the committed abstract beside the built one of the same name, so `make
-views-check` of that run also failed there; the abstract checks themselves passed on the built
-copy, and the mended script, run by hand on run 16's final database with both abstracts, passes
-all 14 items. CI took 7 min 39 s on a clean clone of d465f59 at 4 threads (rc 0).
+Open, each in `signoff/pending` with its figure and cause: the one DRC marker (an ECO of the nets there, the final stage and `drc` again have not been run), the all-port read (63.998 against
+64 B per cycle, one beat of 32,000 in the window), the clock trunk below M6 (485.0 um on 178 of 649
+trunk nets), and the timing models (outputs at the end of long port wires up to 5.1, 5.8 and
+6.2 ps optimistic at `SS_aged`, TT and FF, because the model lumps the load at the driver). The
+read data of the register port can still be reloaded close to the `reg_clk` edge that takes it
+when a fabric reset falls while a read's acknowledge is crossing and the request is performed
+again after the reset (specification, section "Clock domain crossing"). CI took 9 min 3 s on a
+clean clone of bdb680b at 4 threads (rc 0).
 
-The RTL changed three times after run 10, each for a reported reason, and is frozen at 31688c7
+The RTL changed four times after run 10, each for a reported reason, and is frozen at 9ec233c
 (specification, section "RTL freeze"). Each unit takes the fabric reset through a one-flop
 `reset_stage` of its own, so every reset path is local, and `slice_if` alternates the two port
 groups' reads at a shared slice, which brought the all-port read from 58.39 to 63.998 B per cycle
 and the least port from 0.456 to 0.500 beat per cycle (`runs/r14_bandwidth.rst`).
 
-**RTL freeze.** The RTL is frozen at 31688c7. The outline was fixed at the first freeze and
-stays: die 355.968 by 222.480 um (79,196 um2), core 353.808 by 220.320 um, 1.6:1 at 46.20%
-starting utilization with the frozen RTL (run 15). A later RTL change needs a reason from a report,
+**RTL freeze.** The RTL is frozen at 9ec233c. The outline was fixed at the first freeze and
+stays: die 355.968 by 222.480 um (79,196 um2), core 353.808 by 220.320 um, 1.6:1 at 46.21%
+starting utilization with the frozen RTL (run 17). A later RTL change needs a reason from a report,
 a review finding or a failing test.
 
-## Release 1.0
+Earlier run steps that the current layout does not need stay in `runs/` outside the build and CI:
+`runs/r08_swap_grid.tcl` and `runs/r08_eco_trunk.tcl` are run 08's grid probe and trunk-rule ECO,
+and run at cdb98b1 (`runs/r08_power_grid.rst`).
 
-Release 1.0 is commit cdf774b, built from run 16's final database, and it is not signed off.
-`make signoff` on a clean clone: SIGNOFF OPEN (goals open on the all-port read, 29 passed). `signoff run --release`: SIGNOFF FAIL on goals alone (29 passed). The views are
-in `views/` (abstract LEF, Liberty models at `SS_aged`, TT and FF, grade hashes; see its README),
-and `signoff` rebuilt them equal (`rebuilt`, 4 of 4 items). GDS, netlist, SPEF and SDC are built by
-`make views` into `build/views/` and are not committed. What is open is listed above and in
-`signoff/pending`.
+## Release 1.1
+
+Release 1.1 is commit e93405d, built from run 17's final database, and it is not signed off.
+`make signoff` on a clean clone: SIGNOFF FAIL (27 passed; drc failed on one V1.S.2 marker; goals open on the all-port read). The views are in `views/` (abstract LEF, Liberty
+models at `SS_aged`, TT and FF, grade hashes; see its README), and `signoff` rebuilt them equal
+(`rebuilt`, 4 of 4 items). GDS, netlist, SPEF and SDC are built by `make views` into
+`build/views/` and are not committed. Release 1.0 (cdf774b, run 16, RTL of 31688c7) carries the
+three defects above. What is open is listed above and in `signoff/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lone port reading | 1.0 beat per cycle | 1.0 | `test=lone_read`, bench of 31688c7 (`signoff run --only lock,design,bench,coverage,mutants`) |
-| all ports reading, total | 64 B per cycle | 63.998 (open by one beat of 32,000; 58.39 before the alternation) | `test=workload`, bench of 31688c7 (`signoff run --only lock,design,bench,coverage,mutants`) |
-| all ports reading, least port | 0.5 beat per cycle | 0.500 (0.456 before the alternation) | `test=workload`, bench of 31688c7 (`signoff run --only lock,design,bench,coverage,mutants`) |
-| request latency, no contention | at most 9 cycles | 6 | `test=latency`, bench of 31688c7 (`signoff run --only lock,design,bench,coverage,mutants`) |
-| read latency, no contention | at most 13 cycles | 11 | `test=latency`, bench of 31688c7 (`signoff run --only lock,design,bench,coverage,mutants`) |
-| lone port writing | reported | 0.75 flits per cycle | `test=lone_write`, bench of 31688c7 (`signoff run --only lock,design,bench,coverage,mutants`) |
-| synthesized cells | about 150,000 planned (corrected from 50,000 at first synthesis), the size check allows half as much again | 151,831 cells (frozen RTL); 151,383 cells and 38,415 flops for 6ffa902 | run 15, 31688c7; run 14 (`make unit-cells`) |
+| lone port reading | 1.0 beat per cycle | 1.0 | `test=lone_read`, bench of bdb680b on the RTL of 9ec233c (whole `signoff` run of run 17) |
+| all ports reading, total | 64 B per cycle | 63.998 (open by one beat of 32,000; 58.39 before the alternation) | `test=workload`, bench of bdb680b on the RTL of 9ec233c (whole `signoff` run of run 17) |
+| all ports reading, least port | 0.5 beat per cycle | 0.500 (0.456 before the alternation) | `test=workload`, bench of bdb680b on the RTL of 9ec233c (whole `signoff` run of run 17) |
+| request latency, no contention | at most 9 cycles | 6 | `test=latency`, bench of bdb680b on the RTL of 9ec233c (whole `signoff` run of run 17) |
+| read latency, no contention | at most 13 cycles | 11 | `test=latency`, bench of bdb680b on the RTL of 9ec233c (whole `signoff` run of run 17) |
+| lone port writing | reported | 0.75 flits per cycle | `test=lone_write`, bench of bdb680b on the RTL of 9ec233c (whole `signoff` run of run 17) |
+| synthesized cells | about 150,000 planned (corrected from 50,000 at first synthesis), the size check allows half as much again | 151,906 cells (frozen RTL of 9ec233c); 151,831 for 31688c7 | run 17, 9ec233c; run 15 |
 | instances, routed | reported | 455,481, of which 188,510 cells (about 18,300 hold buffers, 9.7%) and 266,963 taps, fillers and decaps | run 15, 31688c7, flow e961806, before the ECO stage, `implementation_report.py` |
-| instances after the clock tree, frozen RTL | reported | 196,075, of which 17,833 hold buffers (9.1%); 151,831 synthesized cells | run 15, 31688c7, flow e961806 |
+| hold buffers after the clock tree, frozen RTL | reported | 17,812 (3,389 at scan inputs, 368 at SRAM inputs, 8,349 at data pins) | run 17, 9ec233c, flow e961806 |
 | placed setup WNS at `SS_aged`, func | within 47 ps of met at placement | -3.5 ps after repair (TNS -0.09 ns), -66.3 ps before | run 04, 6b75e3c |
-| placed setup WNS, frozen RTL | within 47 ps of met at placement | -3.3 ps after repair (TNS -9.8 ps), -71.5 ps before | CI of 033e6f6 |
-| setup and hold at global-route parasitics, after repair | met | setup +10.18 ps, hold +10.00 ps (505 endpoints under 10 ps before, 484 hold buffers); 769 slew buffers | run 15, 31688c7, flow e961806 |
-| clock trunk below M6 | none beyond pin access | global-route guides: 0.0 um on 713 trunk nets (met); final: 473.3 um on 180 of 713 trunk nets (open), mostly short leaf nets into balancing buffers joined on M2 to M5 outside their M6 and M7 guides | run 15, `make clock-guides`; `clock_wires.py` in `make signoff` |
+| placed setup WNS, frozen RTL | within 47 ps of met at placement | -0.4 ps after repair (TNS -0.4 ps), -27.9 ps before | run 17, 9ec233c |
+| setup and hold at global-route parasitics, after repair | met | setup +10.02 ps, hold +10.00 ps (529 hold buffers); 697 slew buffers in 390 nets | run 17, 9ec233c, flow e961806 |
+| clock trunk below M6 | none beyond pin access | global-route guides: 74.7 um on 2 of 649 trunk nets (open; run 15 had none); final: 485.0 um on 178 of 649 trunk nets (open), mostly short leaf nets into balancing buffers joined on M2 to M5 outside their M6 and M7 guides | run 17, `make clock-guides` and `clock_wires.py` in `make signoff` |
 | setup and hold after the clock tree, `SS_aged`, func | met | setup +9.06 ps and hold +10.00 ps at placement parasitics (hold repaired to 10 ps) | run 15, 31688c7, flow e961806 |
-| routed setup and hold, both modes, every corner | met | met: func setup +2.2 / +149.8 / +212.9 ps and hold +25.3 / +12.3 / +4.5 ps at `SS_aged` / TT / FF; shift setup +238.8 ps or more, hold as func (`slack` 42 of 42); no slew, capacitance or fanout violation (`electrical` 13 of 13) | run 16 (repeat of run 15), whole `signoff` run of `make signoff` on cdf774b |
-| equivalence and gate-level tests of the routed netlist | pass | pass: equiv and rtl 6 of 6, gatesim 24 of 24 | run 16, `make signoff` on cdf774b |
-| LVS | pass | pass (7 of 7 items) | run 16, `make signoff` on cdf774b |
-| DRC | no class beyond a stock block's | pass: 0 violations, 52,914 stock markers not judged (3 of 3 items) | run 16, `make signoff` on cdf774b |
-| routed nets | no open, short or rule violation | pass (`routing` 6 of 6), 0 router violations, 1.508 m of wire | run 16, `make signoff` on cdf774b |
-| global route overflow | none | none; 26.11% of the resources used | run 15, flow e961806 |
-| detailed route violations | none | none after 8 iterations (about 43 min at 13 threads) | run 16, flow e961806 (run 15: 1 h 26 min) |
-| clock skew at `clk` registers, `SS_aged` | low | routed and extracted, before the ECO: latency 428.5 to 527.5 ps (mean 478.8) at 38,315 register clock pins, SRAMs 467.2 to 497.9 ps; run 10: port registers within 24.6 ps of the mean (limit 46.9 ps) | run 15, `implementation_report.py`; run 10, whole `signoff` run (clocks) |
-| clock slew at `SS_aged` | 60 ps | 55.1 ps, no clock-network pin over 60 ps (92.7 ps before the ECO stage) | run 16 final database, `implementation_report.py` in `make signoff` |
+| routed setup and hold, both modes, every corner | met | met: func setup +5.5 / +148.2 / +202.0 ps and hold +25.5 / +13.0 / +5.0 ps at `SS_aged` / TT / FF; shift setup +230.9 ps or more, hold as func (`slack` 42 of 42); no slew, capacitance or fanout violation (`electrical` 13 of 13) | run 17, whole `signoff` run of `make signoff` on e93405d |
+| equivalence and gate-level tests of the routed netlist | pass | pass: equiv and rtl 6 of 6, gatesim 24 of 24 | run 17, `make signoff` on e93405d |
+| LVS | pass | pass (7 of 7 items) | run 17, `make signoff` on e93405d |
+| DRC | no class beyond a stock block's | fail: 1 marker of V1.S.2 (V1 corner-to-corner spacing) at (263.95, 181.27), 52,943 stock markers not judged, deck on 166 of 828 windows (open; run 16: 0) | run 17, `make signoff` on e93405d |
+| routed nets | no open, short or rule violation | pass (`routing` 6 of 6), 0 router violations, 1.518 m of wire | run 17, `make signoff` on e93405d |
+| global route overflow | none | none; 26.26% of the resources used | run 17, flow e961806 |
+| detailed route violations | none | none after 5 iterations (44 min 34 s at 13 threads) | run 17, flow e961806 |
+| clock skew at `clk` registers, `SS_aged` | low | final database: latency 438.7 to 518.9 ps (mean 478.8) at 38,327 register clock pins, SRAMs 451.0 to 498.7 ps | run 17, `implementation_report.py` in `make signoff` |
+| clock slew at `SS_aged` | 60 ps | 58.0 ps, no clock-network pin over 60 ps | run 17 final database, `implementation_report.py` in `make signoff` |
 | clock slew at TT | 60 ps | 46.3 ps, none of 38,234 clock pins over | run 10, flow 0d4a0e6, whole `signoff` run (clocks) |
-| SLVT share | at most 25% | 0.98% | run 15, routed, `implementation_report.py` |
-| static IR drop | 3% per rail | 2.46% (17.2 mV) at the workload's power, fed at the M9 pins | run 16, `make signoff` on cdf774b (ir) |
-| power | reported | 119.7 mW on `test=workload` (20.4 mW in the clock) | run 16, `make signoff` on cdf774b (power) |
+| SLVT share | at most 25% | 0.95% of 188,905 cells | run 17 final database, `implementation_report.py` |
+| static IR drop | 3% per rail | 2.47% on VDD (17.3 mV), 2.43% on VSS, at the workload's power, fed at the M9 pins | run 17, `make signoff` on e93405d (ir) |
+| power | reported | 120.1 mW on `test=workload` at TT | run 17, `make signoff` on e93405d (power) |
 | die | 1.6:1 at 46% starting utilization | 355.968 by 222.480 um, 46.00% (frozen RTL) | `flow/floorplan.py` on the synthesis of 1818264 |
 | mutants | 26 of 30, 14 of 20 in control | 100% of all (30 of 30), 100% in control (20 of 20); mutant 95 (`ring_stop`'s far mark inverted at stop 1) swaps two equal half-sector registers and changes no pin (all 12 main-bench runs pass on it), so the extra bench `far_mark_tb` checks each port stop's half-sector loads against the slice of its route and catches it (`test=latency`, cycle 88); the main bench alone reaches 95% in control; mutant 26 (a bit of `local_xbar`'s round-robin pick at P1) was set aside by the tool's rule in one run, and a Yosys equivalence proof of `local_xbar` with it holds (run outside the repository) | `signoff run --only lock,design,bench,coverage,mutants` on c5926bc |
-| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | `signoff run --only ...,coverage` on 31688c7 |
+| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | whole `signoff` run of run 17, bench of bdb680b |
 | protocol models | no error | both pass | `make model`, 2240d77 |
 
-Closed, on run 16's final database in the whole `signoff` run of `make signoff` on a clean clone
-of cdf774b (`runs/r16_signoff.rst`): lock, rebuilt, size, design, structure, bench, coverage,
-mutants, equiv, rtl, crossings, grid, gatesim, lvs, macros, placement, parasitics, drc, electrical,
-slack, corners, power, exceptions, clocks, constrained, sdc, ir, routing and record; with the
-project's own scripts in the same `make signoff`: scan shift through all 16 chains, the four-state
-reset simulation, reserved tracks, the implementation report (SLVT share, clock slew), the
-timing-model load case on gcd and every refusal case. Also closed: the reference model's
-self-test, the floorplan check and its refusal of a moved pin, and `signoff run --early` on CI's
-placement (CI of d465f59, 7 min 39 s at 4 threads).
+Closed, on run 17's final database in the whole `signoff` run of `make signoff` on a clean clone
+of e93405d (`runs/r17_signoff.rst`): lock, rebuilt, size, design, structure, bench, coverage,
+mutants, equiv, rtl, crossings, grid, gatesim, lvs, macros, placement, parasitics, electrical,
+slack, corners, power, exceptions, clocks, constrained, sdc, ir and routing; with the project's
+own scripts in the same `make signoff`: scan shift through all 16 chains, the four-state reset
+simulation, reserved tracks, the implementation report (SLVT share, clock slew), the timing-model
+load case on gcd and every refusal case. The record check wrote run 17's figures and compared
+none. Also closed: the reference model's self-test, the floorplan check and its refusal of a
+moved pin, and `signoff run --early` on CI's placement (CI of bdb680b, 9 min 3 s at 4 threads).
 
-Open: the all-port read (goals), the clock trunk below M6 and the timing models, each in
+Open: the one DRC marker (drc), the all-port read (goals), the clock trunk below M6 and the timing models, each in
 `signoff/pending` with its figure and cause, as listed at the top.
 
 ## Tools
