@@ -46,8 +46,9 @@ The one failing check is ``drc``, on a single marker of a rule that stock blocks
 
     fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (263.95, 181.27) in faaborg_xbar; stock blocks have none
 
-The deck ran on 166 of the die's 828 windows, as in run 16, which had no marker. The two vias were
-not traced to their nets. The fix is an ECO on the routed database that destroys
+The deck ran on 166 of the die's 828 windows, as in run 16, which had no marker. A probe of the
+final database's wires (run by hand, not committed) finds one V1 via there, a ``VIA12`` of the
+clock leaf net ``clknet_leaf_218_clk`` at (263.961, 181.251), and did not find the other. The fix is an ECO on the routed database that destroys
 and reroutes the wires of the nets there, followed by the final stage, the views and ``drc``
 again. It is listed in ``signoff/pending``, so the next run reads it as open.
 
