@@ -16,8 +16,8 @@ with the unchanged flow (`runs/r17_rebuild.rst`): routed in detail without a vio
 in two rounds, setup +5.49 ps and hold +4.77 ps on the stage's own extraction. `make signoff` ran
 with `RECORD=1` on a clean clone of e93405d with run 17's build folder (`runs/r17_signoff.rst`):
 SIGNOFF FAIL, 27 checks passed (slack 42 of 42 items, electrical, clocks, lvs, routing, equiv, gatesim, ir, power and rebuilt among them), goals open on the all-port read, and drc failed on one V1 corner-to-corner spacing marker (V1.S.2 at 263.95, 181.27), which is now listed as open; the run wrote its figures to `runs/signoff.csv`. Of the project's own checks 12 passed and views-check, clock-wires and clock-guides failed. `signoff run --release` was started beside it
-and stopped after 16 minutes, before its memory-heavy checks, because the two runs together left
-under 8 GB free, so no release verdict was read for 1.1.
+and stopped after about 16 minutes, while both runs' DRC decks were running, because the two runs
+together left under 8 GB free, so no release verdict was read for 1.1.
 
 Open, each in `signoff/pending` with its figure and cause: the one DRC marker (an ECO of the nets there, the final stage and `drc` again have not been run), the all-port read (63.998 against
 64 B per cycle, one beat of 32,000 in the window), the clock trunk below M6 (485.0 um on 178 of 649
@@ -26,7 +26,7 @@ trunk nets), and the timing models (outputs at the end of long port wires up to 
 read data of the register port can still be reloaded close to the `reg_clk` edge that takes it
 when a fabric reset falls while a read's acknowledge is crossing and the request is performed
 again after the reset (specification, section "Clock domain crossing"). CI took 9 min 3 s on a
-clean clone of bdb680b at 4 threads (rc 0).
+clean clone of bdb680b at 4 threads and 9 min 17 s on 2942445 at 8 threads (rc 0 both).
 
 The RTL changed four times after run 10, each for a reported reason, and is frozen at 9ec233c
 (specification, section "RTL freeze"). Each unit takes the fabric reset through a one-flop
