@@ -113,22 +113,26 @@ module reg_block (
   logic fabric_rdata_clk;
   logic [31:0] read_value;
 
+  // The request synchronizer and the acknowledge stay out of the fabric reset. An
+  // acknowledge sent before a fabric reset stays high until the request level falls, so the
+  // fabric never performs an answered request again and fabric_rdata stays still from the edge
+  // that raises the acknowledge until the request level falls, across a reset as well. No
+  // access starts while the fabric is in reset, so an access raised then is acknowledged only
+  // after the reset ends. The request level is reset by reg_rst_n, which at power-up is low
+  // before rst_n is released, so both flush to 0 in reset: the acknowledge's next value is 0
+  // whenever the synchronized request is 0.
   sync_cell u_request_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(request_level),
     .q(request_synced)
   );
 
-  assign access = request_synced && !fabric_ack;
+  assign access = request_synced && !fabric_ack && rst_n;
   assign config_write = access && held_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fabric_ack <= 1'b0;
-    end else begin
-      fabric_ack <= request_synced;
-    end
+    fabric_ack <= request_synced && (fabric_ack || rst_n);
   end
 
   // read mux
@@ -149,8 +153,8 @@ module reg_block (
   end
 
   // The read data is taken into reg_clk while the acknowledge is synchronized,
-  // so it has no reset and loads only on an access: a fabric reset during that
-  // time leaves it as the access left it.
+  // so it has no reset and loads only on an access, on the edge that raises the
+  // acknowledge: a fabric reset during that time leaves it as the access left it.
   clock_gate u_fabric_rdata_gate (
     .clk(clk),
     .enable(access),
