@@ -139,7 +139,7 @@ $(OUT)/cts.odb: $(STAMPS)/cts.sum
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 
 # global route, with repair on its parasitics
-GRT_SCRIPTS := flow/fastroute.tcl flow/pre_global_route.tcl
+GRT_SCRIPTS := flow/fastroute.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
 
 grt: $(OUT)/grt.odb
 
