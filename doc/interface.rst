@@ -380,13 +380,14 @@ stays partial, so the slices must be reset together with the block, and a slice 
 present a response to a request accepted before the reset. A shader whose write packet was
 partly accepted on ``sh{p}_req`` drops the rest of that packet and, after the reset, starts
 again with a header. A register access whose handshake spans a fabric reset is performed
-after the reset ends, and a write then lands on the reset value. An access whose ``reg_ack``
-rises before ``rst_n`` falls, or within three ``reg_clk`` cycles after it, may have been
-performed before the reset only, because its acknowledge may already be in the ``reg_clk``
-synchronizer when the reset falls. Such a write is undone by the reset, and such a read returns
-the value from before the reset. A later ``reg_ack`` means that the access was performed after
-the reset. An access can be performed both before and after the reset, so a write may be
-performed twice and a read may return the value from after the reset.
+exactly once. If the fabric had performed it before the reset, it is not performed again: the
+write is undone by the reset, and the read returns the value from before the reset. Otherwise
+it is performed after the reset ends: the write lands on the reset value, and the read returns
+the value from after the reset. In both cases the read data is still when the ``reg_clk`` edge
+that raises ``reg_ack`` takes it. An access whose ``reg_ack`` rises before ``rst_n`` falls, or
+within three ``reg_clk`` cycles after it, may have been performed before the reset, because
+its acknowledge may already be in the ``reg_clk`` synchronizer when the reset falls. A later
+``reg_ack`` means that the access was performed after the reset.
 
 A register port reset (``reg_rst_n`` alone) returns the register front end to idle and drops
 ``reg_ack`` at the next rising edge of ``reg_clk``. The configuration registers and all traffic

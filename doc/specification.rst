@@ -1128,7 +1128,7 @@ A later RTL change needs a reason from a report, a review finding or a failing t
 listed with that reason in the run records. The outline stays as above through every such
 change, and ``flow/floorplan.py`` keeps it.
 
-Four changes came after the first freeze (1818264), and the RTL of 9ec233c is the frozen RTL
+Five changes came after the first freeze (1818264), and the RTL of f0f24c3 is the frozen RTL
 from then on:
 
 .. list-table::
@@ -1155,6 +1155,12 @@ from then on:
      - Failing bench cases: a read acknowledged just after a fabric reset returned 0,
        ``STATUS`` read idle while a write's last beat waited at a slice port, and a legal
        reset between a sector's two beats fired a check
+   * - f0f24c3
+     - The register port's request synchronizer and acknowledge stay out of the fabric reset
+       (`Clock domain crossing`_)
+     - A read acknowledged across a short fabric reset was performed again after it, and the
+       second load of ``fabric_rdata`` fell 1 to 13 ps from the ``reg_clk`` edge that took the
+       word (bench case ``test=reset``, reg_clk phase sweep)
 
 Run 15 rebuilt the RTL of 31688c7 from committed files, and its floorplan keeps the die above at
 46.20% starting utilization.
@@ -1193,7 +1199,9 @@ Resets
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through a ``reset_sync``
 in their own domain. The two flops of each ``reset_sync`` are the only flops in the block with
 an asynchronous reset. Every other flop resets synchronously, because no ASAP7 scan flop has an
-asynchronous reset. Control state is reset and wide data registers are not.
+asynchronous reset. Control state is reset and wide data registers are not. The register
+port's request synchronizer and acknowledge in ``clk`` are the exception, since they must keep
+an access that is still crossing through a fabric reset (`Clock domain crossing`_).
 
 The synchronized fabric reset does not go to the units directly. Each unit instance
 (``reg_block``, every ``port_ingress``, ``port_rob`` and ``ring_stop``, every ``local_xbar`` and
@@ -1266,13 +1274,17 @@ request level, and the fabric uses it at the earliest two ``clk`` edges later, a
 passed both synchronizer stages. The read data is loaded in the same ``clk`` edge that raises
 the acknowledge level and is sampled at least two ``reg_clk`` edges later.
 
-The read data register ``fabric_rdata`` has no reset and loads only on an access, so a fabric
-reset leaves it as the access left it while the acknowledge is still crossing. A request that is
-still high when the fabric leaves reset is performed again (see the Reset section of the
-interface document), and that access loads the register again with the value of the same
-register after the reset. Such a load can fall close to the ``reg_clk`` edge that takes the
-word, so a read that spans a fabric reset in this way can return a word mixed from the values
-before and after the reset.
+The read data register ``fabric_rdata`` has no reset and loads only on an access, on the edge
+that raises the acknowledge. The request synchronizer and the acknowledge flop are kept out of
+the fabric reset, no access starts while the fabric is in reset, and a raised acknowledge stays
+high until the synchronized request falls. The fabric therefore never performs an answered
+request again, and ``fabric_rdata`` stays still from the edge that raises the acknowledge until
+the request level falls, across a fabric reset as well. Without this, a reset that cleared the
+acknowledge while it was still crossing made the fabric perform the held request a second time
+after the reset, and the second load of ``fabric_rdata`` could land within a few picoseconds of
+the ``reg_clk`` edge that took the word. The two flops come out of power-up unknown and read 0
+three ``clk`` edges after the request level does, which ``reg_rst_n`` clears before ``rst_n`` is
+first released (integration notes, section "Resets").
 
 Every path between the two clocks is bounded by ``set_max_delay -ignore_clock_latency`` of one
 fabric period (937.5 ps) with ``set_false_path -hold``, which keeps each held value settled a

@@ -80,7 +80,7 @@ reason = "direction, address and write data are captured in reg_clk with the req
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_block.fabric_rdata"]
-reason = "read data has no reset and loads only on an access, on the clk edge that raises the acknowledge level, and reg_clk takes it only after the synchronized acknowledge, so it stays still until the request level falls; a fabric reset in that time clears the acknowledge but not the data, and only a request still high after the reset loads it again, with the same register's value after the reset (specification, Clock domain crossing)"
+reason = "read data has no reset and loads only on an access, on the clk edge that raises the acknowledge level; the request synchronizer and the acknowledge stay out of the fabric reset, no access starts in reset and the acknowledge holds until the synchronized request falls, so no later access, before or after a fabric reset, loads it again until the request level has fallen, and reg_clk takes it only after the synchronized acknowledge (specification, Clock domain crossing)"
 
 # resets
 [[crossing]]
