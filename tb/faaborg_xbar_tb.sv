@@ -60,6 +60,9 @@ module faaborg_xbar_tb;
   logic test_mode = 1'b0;
   int clk_high_ps = 469;
   int clk_low_ps = 469;
+  realtime clk_rise_time = 0.0;
+  realtime reg_clk_rise_time = 0.0;
+  int reg_clk_shift_ps = 0;
 
   initial begin : fabric_clock
     real period;
@@ -71,18 +74,25 @@ module faaborg_xbar_tb;
     clk_low_ps = period_ps - clk_high_ps;
     forever begin
       #(clk_low_ps / 1000.0) clk = 1'b1;
+      clk_rise_time = $realtime;
       #(clk_high_ps / 1000.0) clk = 1'b0;
     end
   end
 
-  // Start the register clock 1.713 ns late so that its edges drift against clk.
+  // Start the register clock 1.713 ns late so that its edges drift against clk. A test
+  // sets reg_clk_shift_ps to delay the next rise once and so choose the phase between them.
   initial begin : register_clock
     #1.713;
     forever begin
       reg_clk = 1'b1;
+      reg_clk_rise_time = $realtime;
       #2.5;
       reg_clk = 1'b0;
       #2.5;
+      if (reg_clk_shift_ps != 0) begin
+        #(reg_clk_shift_ps / 1000.0);
+        reg_clk_shift_ps = 0;
+      end
     end
   end
 
@@ -2075,6 +2085,7 @@ module faaborg_xbar_tb;
     reg_held_across_reset();
     reads_across_reset();
     reset_between_beats();
+    reset_read_phases();
   endtask
 
   // A register read whose handshake spans a fabric reset of three cycles, with rst_n
@@ -2201,6 +2212,105 @@ module faaborg_xbar_tb;
     end
     rsp_drop_at_reset = 1'b0;
     expect_idle_status("reset between beats");
+  endtask
+
+  function automatic longint to_ps(input realtime value);
+    return longint'($rtoi(value * 1000.0 + 0.5));
+  endfunction
+
+  // Delays the next reg_clk rise so that it comes phase_ps after a rising edge of clk, and
+  // gives its time. It must not be called at a reg_clk rise, so it waits 100 ps first.
+  task automatic place_reg_clk(input int phase_ps, output longint rise_ps);
+    longint period_ps;
+    longint next_ps;
+    longint offset_ps;
+    #0.1;
+    period_ps = clk_high_ps + clk_low_ps;
+    next_ps = to_ps(reg_clk_rise_time) + 5000;
+    offset_ps = ((next_ps - to_ps(clk_rise_time) - phase_ps) % period_ps + period_ps) % period_ps;
+    reg_clk_shift_ps = int'((period_ps - offset_ps) % period_ps);
+    rise_ps = next_ps + reg_clk_shift_ps;
+  endtask
+
+  // A read of RESERVE, written away from its reset value, is raised on a reg_clk edge at a
+  // given phase after clk edge K, and rst_n is low from 200 ps after edge K+13 to 200 ps after
+  // edge K+16. A fabric that performed the request again after its reset would reload its read
+  // data on a clk edge that crosses the reg_clk edge taking the word somewhere in a sweep of
+  // one clk period, so the word taken on that edge must not differ between neighbouring phases.
+  task automatic reset_read_phases();
+    localparam int STEP_PS = 4;
+    localparam bit [31:0] WRITTEN = 32'h0000_1234;
+    longint period_ps;
+    longint raise_ps;
+    longint clk_edge_ps;
+    longint fall_ps;
+    longint rise_ps;
+    int steps;
+    int old_words;
+    int new_words;
+    int flips;
+    int edge_number;
+    int last_edge_number;
+    int first_edge;
+    int last_edge;
+    bit [31:0] word;
+    bit [31:0] last_word;
+    bit [31:0] data;
+    period_ps = clk_high_ps + clk_low_ps;
+    steps = 0;
+    old_words = 0;
+    new_words = 0;
+    flips = 0;
+    first_edge = 1000;
+    last_edge = -1;
+    last_edge_number = -1;
+    last_word = '0;
+    for (int phase = 0; phase < period_ps; phase += STEP_PS) begin
+      reg_write_word(REG_RESERVE, WRITTEN);
+      place_reg_clk(phase, raise_ps);
+      reg_op(REG_OP_RAISE, 1'b0, REG_RESERVE, 32'd0, data);
+      if (to_ps($realtime) != raise_ps + 100)
+        fail($sformatf("reset read phases: reg_req rose at %.3f ns, not 100 ps after the placed reg_clk edge at %.3f ns", $realtime, raise_ps / 1000.0));
+
+      // three-cycle fabric reset, timed from clk edge K
+      clk_edge_ps = raise_ps - phase;
+      fall_ps = clk_edge_ps + 13 * period_ps + 200;
+      rise_ps = clk_edge_ps + 16 * period_ps + 200;
+      ack_mark = ack_rises;
+      fork
+        begin
+          #((fall_ps - to_ps($realtime)) / 1000.0);
+          rst_n = 1'b0;
+          abandon_traffic();
+          golden = memory;
+          written.delete();
+          #((rise_ps - fall_ps) / 1000.0);
+          rst_n = 1'b1;
+          release_cycle = cycle;
+        end
+        reg_op(REG_OP_WAIT_ACK, 1'b0, 8'd0, 32'd0, data);
+      join
+      reg_op(REG_OP_DROP, 1'b0, 8'd0, 32'd0, data);
+
+      // word taken on the reg_clk edge that raised reg_ack
+      word = reg_rdata;
+      edge_number = int'((to_ps(ack_first_time) - raise_ps + 2500) / 5000);
+      if (edge_number < first_edge) first_edge = edge_number;
+      if (edge_number > last_edge) last_edge = edge_number;
+      steps++;
+      if (word === WRITTEN) old_words++;
+      else if (word === RESERVE_RESET) new_words++;
+      else fail($sformatf("reset read phases: RESERVE reads %h at phase %0d ps, expected %h or %h", word, phase, WRITTEN, RESERVE_RESET));
+      if (edge_number == last_edge_number && word !== last_word) begin
+        flips++;
+        fail($sformatf("reset read phases: reg_clk edge %0d after the one that raised reg_req takes %h at phase %0d ps and %h at phase %0d ps",
+                       edge_number, last_word, phase - STEP_PS, word, phase));
+      end
+      last_edge_number = edge_number;
+      last_word = word;
+    end
+    $display("reset read phases: %0d phases %0d ps apart, reg_ack on reg_clk edge %0d to %0d after reg_req rose, %0d returning the value from before the reset, %0d the value after it, %0d changes between neighbouring phases",
+             steps, STEP_PS, first_edge, last_edge, old_words, new_words, flips);
   endtask
 
   // The front end keeps the fields it took when the access started, and the fabric
@@ -2926,7 +3036,7 @@ module faaborg_xbar_tb;
       "ordering": watchdog_limit = 30000;
       "backpressure": watchdog_limit = 30000;
       "registers": watchdog_limit = 60000;
-      "reset": watchdog_limit = 30000;
+      "reset": watchdog_limit = 50000;
       "reg_reset": watchdog_limit = 20000;
       "design_review": watchdog_limit = 60000;
       "random": watchdog_limit = 40000;
