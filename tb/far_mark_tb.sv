@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Near and far half-sector registers of the port stops, around the top-level testbench
+// Port stops' half-sector registers and the register read data, around the top-level testbench
 
 module far_mark_tb;
 
@@ -14,7 +14,18 @@ module far_mark_tb;
     .ENA(ENA)
   );
 
+  bind ICGx1_ASAP7_75t_L read_gate_probe u_read_gate_probe (
+    .GCLK(GCLK)
+  );
+
   localparam int SLICES = 4;
+
+  function automatic bit contains(input string text, input string key);
+    for (int start = 0; start + key.len() <= text.len(); start++) begin
+      if (text.substr(start, start + key.len() - 1) == key) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   // slice behind each half-sector register, [group][ring side][near, far], from the routes
   localparam int HALF_SLICE [2][2][2] = '{'{'{2, 3}, '{0, 1}}, '{'{1, 0}, '{3, 2}}};
@@ -97,6 +108,52 @@ module far_mark_tb;
     opening = '{default: '{default: '{default: 1'b0}}};
   end
 
+  // fabric_rdata loads against the reg_clk edges that take it into reg_rdata
+  localparam longint READ_MARGIN_PS = 20;
+  int read_gates = 0;
+  longint read_load_ps [$];
+  longint taking_edge_ps = -1;
+  longint closest_ps = -1;
+  int accesses_checked = 0;
+  int read_errors = 0;
+  string first_read_error = "";
+
+  function automatic void read_gate_found();
+    read_gates++;
+  endfunction
+
+  function automatic void read_near(input longint load_ps, input longint edge_ps);
+    longint distance_ps;
+    string side;
+    string message;
+    distance_ps = load_ps - edge_ps;
+    if (distance_ps < 0) distance_ps = -distance_ps;
+    if (closest_ps < 0 || distance_ps < closest_ps) closest_ps = distance_ps;
+    if (distance_ps <= READ_MARGIN_PS) begin
+      if (load_ps < edge_ps) side = "before";
+      else side = "after";
+      message = $sformatf("fabric_rdata loaded %0d ps %s the reg_clk edge at %.3f ns that loads reg_rdata",
+                          distance_ps, side, edge_ps / 1000.0);
+      read_errors++;
+      if (read_errors == 1) first_read_error = message;
+      bench.fail(message);
+    end
+  endfunction
+
+  function automatic void read_loaded();
+    longint load_ps;
+    load_ps = bench.to_ps($realtime);
+    read_load_ps.push_back(load_ps);
+    if (taking_edge_ps >= 0) read_near(load_ps, taking_edge_ps);
+  endfunction
+
+  // reg_ack and reg_rdata load on the same reg_clk edge
+  always @(posedge bench.reg_ack) begin
+    taking_edge_ps = bench.to_ps(bench.reg_clk_rise_time);
+    accesses_checked++;
+    if (read_load_ps.size() != 0) read_near(read_load_ps[$], taking_edge_ps);
+  end
+
   // Every half register must have loaded, and every beat 0 must have reached its own, so the
   // run's verdict is repeated here after the counts.
   final begin
@@ -115,7 +172,15 @@ module far_mark_tb;
       end
     end
 
-    if (errors != 0) $display("BENCH FAIL: %s (%0d far mark errors)", first_error, errors);
+    if (closest_ps >= 0)
+      $display("read data: %0d acknowledged accesses checked, %0d loads of fabric_rdata, closest %.3f ns from a reg_clk edge that loads reg_rdata",
+               accesses_checked, read_load_ps.size(), closest_ps / 1000.0);
+    else
+      $display("read data: %0d acknowledged accesses checked, %0d loads of fabric_rdata", accesses_checked, read_load_ps.size());
+
+    if (read_gates != 1) $display("BENCH FAIL: %0d clock gates found for fabric_rdata", read_gates);
+    else if (read_errors != 0) $display("BENCH FAIL: %s (%0d read data errors)", first_read_error, read_errors);
+    else if (errors != 0) $display("BENCH FAIL: %s (%0d far mark errors)", first_error, errors);
     else if (missing != "") $display("BENCH FAIL: %s", missing);
     else if (bench.errors != 0) $display("BENCH FAIL: %s", bench.first_error);
     else $display("BENCH PASS");
@@ -133,19 +198,12 @@ module half_gate_probe (
   int side = 0;
   int source = 0;
 
-  function automatic bit contains(input string text, input string key);
-    for (int start = 0; start + key.len() <= text.len(); start++) begin
-      if (text.substr(start, start + key.len() - 1) == key) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
   initial begin
     string path;
     path = $sformatf("%m");
     for (int candidate = 0; candidate < 8; candidate++) begin
-      if (contains(path, $sformatf("g_stop[%0d].g_crossbar.u_local_xbar.g_eject[%0d].g_half[%0d].u_half_gate",
-                                   candidate[2] ? 3 : 0, candidate[1], candidate[0]))) begin
+      if (far_mark_tb.contains(path, $sformatf("g_stop[%0d].g_crossbar.u_local_xbar.g_eject[%0d].g_half[%0d].u_half_gate",
+                                               candidate[2] ? 3 : 0, candidate[1], candidate[0]))) begin
         group = candidate[2];
         side = candidate[1];
         source = candidate[0];
@@ -156,6 +214,24 @@ module half_gate_probe (
   // the gate latches its enable while the clock is low
   always @(negedge CLK) begin
     if (group >= 0 && ENA === 1'b1) far_mark_tb.half_opened(group, side, source);
+  end
+
+endmodule
+
+// Reports the loads of fabric_rdata in the register block by the path of its gate.
+module read_gate_probe (
+  input wire GCLK
+);
+
+  bit chosen = 1'b0;
+
+  initial begin
+    chosen = far_mark_tb.contains($sformatf("%m"), "u_reg_block.u_fabric_rdata_gate");
+    if (chosen) far_mark_tb.read_gate_found();
+  end
+
+  always @(posedge GCLK) begin
+    if (chosen) far_mark_tb.read_loaded();
   end
 
 endmodule
