@@ -185,13 +185,22 @@ proc weak_nets {} {
   set nets [dict create]
   foreach entry [slew_violators] {
     lassign $entry pin limit slew
+    # An output port is named without an instance (run 18's first ECO round stopped here).
     set slash [string last / $pin]
-    regsub -all {([][])} [string range $pin 0 $slash-1] {\\\1} inst_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "eco: no instance $inst_name"
+    if {$slash < 0} {
+      set bterm [$block findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        error "eco: no port $pin"
+      }
+      set net [$bterm getNet]
+    } else {
+      regsub -all {([][])} [string range $pin 0 $slash-1] {\\\1} inst_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "eco: no instance $inst_name"
+      }
+      set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
     }
-    set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
     if {$limit < 100.0 || [$net getSigType] eq "CLOCK"} {
       eco_log "left: clock-network pin $pin at $slew ps (limit $limit ps)"
       continue
