@@ -7,7 +7,18 @@ level, `faaborg_xbar`, in ASAP7 at 1066.7 MHz (937.5 ps) on aged slow-corner lib
 
 ![Final layout of run 17 (RTL of 9ec233c, flow e961806, ECO stage of f8c91a5), make picture on 6_final.odb](runs/r17_final.png)
 
-**Status: not signed off; release 1.1 is made from run 17 as not signed off.** Three defects were
+**Status: not signed off; release 1.1 is made from run 17 as not signed off.** The RTL is now
+f0f24c3: a register read whose acknowledge was crossing when a short fabric reset fell was
+performed again after the reset, and its second load of `fabric_rdata` could land within a few
+picoseconds of the `reg_clk` edge that took the word. The request synchronizer and the
+acknowledge now stay out of the fabric reset, so an access is performed exactly once and its read
+data is still when taken (specification, section "Clock domain crossing"). Two testbench cases fail
+on the earlier RTL and pass on f0f24c3 (`runs/r18_rebuild.rst`). Run 18 has laid out f0f24c3 from
+committed files through the final stage (setup +11.61 ps, hold +4.69 ps, no slew pin on the ECO
+stage's extraction; `make clock-guides` passes on its global route). Its views and its `make signoff`
+have not been run at this commit, so `views/` and every layout figure below are still run 17's, on
+the RTL of 9ec233c. CI of 1059589 took 13 min 2 s at 2 threads (rc 0).
+The earlier paragraph on run 17 follows. Three defects were
 found at the pins of the RTL of 31688c7 and mended in 9ec233c: a register read acknowledged just
 after a fabric reset returned 0, `STATUS` read a port idle while its write's last beat waited at a
 slice port, and a legal reset between a sector's two beats fired a slice check. The testbench has
@@ -22,21 +33,18 @@ together left under 8 GB free, so no release verdict was read for 1.1.
 Open, each in `signoff/pending` with its figure and cause: the one DRC marker (an ECO of the nets there, the final stage and `drc` again have not been run), the all-port read (63.998 against
 64 B per cycle, one beat of 32,000 in the window), the clock trunk below M6 (485.0 um on 178 of 649
 trunk nets), and the timing models (outputs at the end of long port wires up to 5.1, 5.8 and
-6.2 ps optimistic at `SS_aged`, TT and FF, because the model lumps the load at the driver). The
-read data of the register port can still be reloaded close to the `reg_clk` edge that takes it
-when a fabric reset falls while a read's acknowledge is crossing and the request is performed
-again after the reset (specification, section "Clock domain crossing"). CI took 9 min 3 s on a
+6.2 ps optimistic at `SS_aged`, TT and FF, because the model lumps the load at the driver). CI took 9 min 3 s on a
 clean clone of bdb680b at 4 threads and 9 min 17 s on 2942445 at 8 threads (rc 0 both).
 
-The RTL changed four times after run 10, each for a reported reason, and is frozen at 9ec233c
+The RTL changed five times after run 10, each for a reported reason, and is frozen at f0f24c3
 (specification, section "RTL freeze"). Each unit takes the fabric reset through a one-flop
 `reset_stage` of its own, so every reset path is local, and `slice_if` alternates the two port
 groups' reads at a shared slice, which brought the all-port read from 58.39 to 63.998 B per cycle
 and the least port from 0.456 to 0.500 beat per cycle (`runs/r14_bandwidth.rst`).
 
-**RTL freeze.** The RTL is frozen at 9ec233c. The outline was fixed at the first freeze and
-stays: die 355.968 by 222.480 um (79,196 um2), core 353.808 by 220.320 um, 1.6:1 at 46.21%
-starting utilization with the frozen RTL (run 17). A later RTL change needs a reason from a report,
+**RTL freeze.** The RTL is frozen at f0f24c3. The outline was fixed at the first freeze and
+stays: die 355.968 by 222.480 um (79,196 um2), core 353.808 by 220.320 um, 1.6:1 at 46.19%
+starting utilization with the frozen RTL (run 18). A later RTL change needs a reason from a report,
 a review finding or a failing test.
 
 Earlier run steps that the current layout does not need stay in `runs/` outside the build and CI:
