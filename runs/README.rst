@@ -193,3 +193,13 @@ compares later runs with.
      - none after detailed route (5 iterations); 1 marker of V1.S.2 in signoff drc
      - die 79,196 um2 at 46.21%; 17,812 hold buffers after the tree; 188,905 cells placed
      - ``r17_rebuild.rst``, ``r17_signoff.rst``, ``r17_final.png``
+   * - 18
+     - f0f24c3, flow 09a056a (clock buffers locked in the global-route repair), ECO stage 1059589
+     - RTL of f0f24c3 laid out through the final stage; first ECO start stopped on an output-port slew violator ("no instance"), mended and restarted; views and ``make signoff`` not run
+     - -5.2 (placed, after repair); +6.60 after repair at global-route parasitics; +9.36 routed, +11.61 after the ECO (flow extraction)
+     - 0.0
+     - +10.00 ps at global-route parasitics (390 hold buffers); -1.20 ps routed, +4.69 ps after the ECO
+     - none, 26.31% of resources; ``make clock-guides`` passes
+     - none after detailed route (6 iterations); drc not run
+     - die 79,196 um2 at 46.19%; 16,345 hold buffers after the tree
+     - ``r18_rebuild.rst``, ``r18_final.png``

@@ -1,6 +1,6 @@
 # Reroute of the nets at sign-off DRC markers
 # Not part of the flow. Run once through OpenROAD-flow-scripts' run target on run 17's ECO
-# stage's result, on the nets that flow/drc_nets.py finds at the sign-off deck's markers. The
+# stage's result, on the nets that runs/r17_drc_nets.py finds at the sign-off deck's markers. The
 # detailed router does not know the deck's V1 corner-to-corner spacing (V1.S.2), so run 17 put a
 # clock net's VIA12 within 23 nm of a V1 inside the ICG cell whose clock pin it reached. Each such
 # net loses its wire, the cut layer is blocked one cut pitch around the marker, and the router
