@@ -808,7 +808,8 @@ cycles (103 ns), whichever group it is in.
 Beyond that the lone port gets about 128 / (17 + ``L``) beats per cycle. Under the all-port
 load each port starts a read every 4 cycles and the round trip is two cycles longer than
 17 + ``L``, so 64 entries keep the block at 64 B per cycle up to ``L`` = 237 cycles (222 ns).
-At 238 cycles it delivers 63.08 B per cycle.
+At 238 cycles it delivers 63.03 to 63.99 B per cycle, depending on the phase at which the ports
+start.
 
 The read-out needs two spare sectors behind the SRAM output. The read-out uses every other
 edge to keep one beat per cycle flowing, and a write-first can take one of those edges. With
