@@ -1455,9 +1455,9 @@ The registers behind a copy arrive one gate delay after the free-running registe
 leaf net. After the tree is built, every branch is compared with a common target near the latest
 register group, and a branch that is early gets a chain of buffers at its input, placed as high
 in the tree as it can go without making another register late. The SRAM clock pins join the
-flops' tree and are balanced with it, with no separate macro tree. In run 17's final database
-the ``clk`` registers see 438.7 to 518.9 ps of latency at ``SS_aged`` (mean 478.8 ps), and the
-worst clock slew is 58.0 ps (``implementation_report.py`` in ``make signoff``).
+flops' tree and are balanced with it, with no separate macro tree. In run 18's final database
+the ``clk`` registers see 437.4 to 527.7 ps of latency at ``SS_aged`` (mean 494.8 ps), and the
+worst clock slew is 56.6 ps (``implementation_report.py`` in ``make signoff``).
 
 After balancing, every clock net is read against 50 ps rather than 60 ps, which leaves 10 ps for
 the routed wire. A slow net's driver is upsized a step at a time up to ``BUFx16f``, and if it
@@ -1481,7 +1481,7 @@ placement estimates and the routed, extracted layout of run 09.
      - 10 ps (15 ps up to run 14)
      - 14 ps lost on SRAM write data at ``FF``
 
-With the 10 ps hold margin the tree stage of run 17 left 17,812 hold buffers (run 15: 17,833 in
+With the 10 ps hold margin the tree stage of run 18 left 16,345 hold buffers (run 15: 17,833 in
 196,075 instances), against 38,130 hold buffers in 215,863 instances at 15 ps in run 14.
 
 Repair after routing

@@ -8,7 +8,7 @@ the synthesized cell area plus the eight SRAMs (12,139 um2) for run 01, and the 
 runs. Layout pictures are written by ``flow/post_detail_place.tcl`` or by ``make picture``
 (``scripts/layout_picture.tcl``) and reduced to 16 colours with ImageMagick's
 ``convert -colors 16`` before they are committed. ``signoff.csv`` holds the figures that
-``signoff run --record`` wrote for run 17 (``r17_signoff.rst``), which its ``record`` check
+``signoff run --record`` wrote for run 18 (``r18_signoff.rst``), which its ``record`` check
 compares later runs with.
 
 .. list-table::
@@ -195,11 +195,11 @@ compares later runs with.
      - ``r17_rebuild.rst``, ``r17_signoff.rst``, ``r17_final.png``
    * - 18
      - f0f24c3, flow 09a056a (clock buffers locked in the global-route repair), ECO stage 1059589
-     - RTL of f0f24c3 laid out through the final stage; first ECO start stopped on an output-port slew violator ("no instance"), mended and restarted; views and ``make signoff`` not run
-     - -5.2 (placed, after repair); +6.60 after repair at global-route parasitics; +9.36 routed, +11.61 after the ECO (flow extraction)
+     - final stage; first ECO start stopped on an output-port slew violator ("no instance"), mended and restarted; ``make signoff`` with ``RECORD=1`` on d1b36b3 (release 1.2): SIGNOFF OPEN (28 passed; goals open), drc also passes on seeds 2, 3 and 4
+     - -5.2 (placed, after repair); +6.60 after repair at global-route parasitics; +9.36 routed, +11.61 after the ECO (flow extraction); +7.3 ps whole signoff run
      - 0.0
-     - +10.00 ps at global-route parasitics (390 hold buffers); -1.20 ps routed, +4.69 ps after the ECO
+     - +10.00 ps at global-route parasitics (390 hold buffers); -1.20 ps routed, +4.69 ps after the ECO; +4.7 ps at FF (whole signoff run)
      - none, 26.31% of resources; ``make clock-guides`` passes
-     - none after detailed route (6 iterations); drc not run
-     - die 79,196 um2 at 46.19%; 16,345 hold buffers after the tree
-     - ``r18_rebuild.rst``, ``r18_final.png``
+     - none after detailed route (6 iterations); no marker in signoff drc
+     - die 79,196 um2 at 46.19%; 16,345 hold buffers after the tree; 187,839 cells placed
+     - ``r18_rebuild.rst``, ``r18_signoff.rst``, ``r18_final.png``

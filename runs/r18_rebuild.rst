@@ -86,7 +86,7 @@ Placement started from a worse setup figure than run 17 (-102.4 ps on paths from
 one endpoint between 0 and 10 ps.
 
 The ECO round ended routed and extracted at setup +11.61 ps, hold +4.69 ps and no slew pin, so
-no second round ran; the final stage then ran (flow done at 11:10 UTC). Views, the layout picture
-and ``make signoff`` of run 18 had not been run when this record was written.
+no second round ran; the final stage then ran (flow done at 11:10 UTC). The views and
+``make signoff`` of run 18 are in ``r18_signoff.rst``.
 
 ``runs/r18_final.png`` is ``make picture`` on run 18's ``6_final.odb``.
