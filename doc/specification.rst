@@ -1211,7 +1211,7 @@ one plain flop that is placed among the flops it resets. The synchronizer's outp
 crosses the die only to 41 flops, in a cycle of its own, and each unit's reset tree stays
 inside the unit. In run 12 the single synchronizer output drove the slice request queues'
 clock-gate enables across the die in the same cycle and read -37.1 ps at ``SS_aged``. With the
-stages, run 17 meets setup and hold at every corner in both modes, at worst +5.5 ps and +5.0 ps
+stages, run 18 meets setup and hold at every corner in both modes, at worst +7.3 ps and +4.7 ps
 (``signoff`` slack).
 Every stage has the same depth, so all units leave reset on the same edge and the phase of the
 ROB's read edge is unchanged. The stage adds one cycle at both ends. The units take the reset
@@ -1427,7 +1427,7 @@ cross them.
 
 Static IR drop is held to 3% of the supply on each rail. Signoff adds 3 mW per SRAM, 24 mW in
 all, on top of what the SRAM's Liberty view gives, which has no leakage and a fixed energy per
-access. The power of run 17 is 120.1 mW on ``test=workload`` (``signoff`` power).
+access. The power of run 18 is 121.2 mW on ``test=workload`` (``signoff`` power).
 
 Clock tree
 ----------

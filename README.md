@@ -5,108 +5,93 @@ slices. Requests cross two local crossbars onto a six-stop bidirectional ring, a
 back through eight reorder buffers, each a 64x256 SRAM, in request order. The block is one flat
 level, `faaborg_xbar`, in ASAP7 at 1066.7 MHz (937.5 ps) on aged slow-corner libraries.
 
-![Final layout of run 17 (RTL of 9ec233c, flow e961806, ECO stage of f8c91a5), make picture on 6_final.odb](runs/r17_final.png)
+![Final layout of run 18 (RTL of f0f24c3, flow 09a056a, ECO stage of 1059589), make picture on 6_final.odb](runs/r18_final.png)
 
-**Status: not signed off; release 1.1 is made from run 17 as not signed off.** The RTL is now
-f0f24c3: a register read whose acknowledge was crossing when a short fabric reset fell was
-performed again after the reset, and its second load of `fabric_rdata` could land within a few
-picoseconds of the `reg_clk` edge that took the word. The request synchronizer and the
-acknowledge now stay out of the fabric reset, so an access is performed exactly once and its read
-data is still when taken (specification, section "Clock domain crossing"). Two testbench cases fail
-on the earlier RTL and pass on f0f24c3 (`runs/r18_rebuild.rst`). Run 18 has laid out f0f24c3 from
-committed files through the final stage (setup +11.61 ps, hold +4.69 ps, no slew pin on the ECO
-stage's extraction; `make clock-guides` passes on its global route). Its views and its `make signoff`
-have not been run at this commit, so `views/` and every layout figure below are still run 17's, on
-the RTL of 9ec233c. CI of 1059589 took 13 min 2 s at 2 threads (rc 0).
-The earlier paragraph on run 17 follows. Three defects were
-found at the pins of the RTL of 31688c7 and mended in 9ec233c: a register read acknowledged just
-after a fabric reset returned 0, `STATUS` read a port idle while its write's last beat waited at a
-slice port, and a legal reset between a sector's two beats fired a slice check. The testbench has
-a case for each that fails on the earlier RTL. Run 17 laid out the new RTL from committed files
-with the unchanged flow (`runs/r17_rebuild.rst`): routed in detail without a violation, ECO stage
-in two rounds, setup +5.49 ps and hold +4.77 ps on the stage's own extraction. `make signoff` ran
-with `RECORD=1` on a clean clone of e93405d with run 17's build folder (`runs/r17_signoff.rst`):
-SIGNOFF FAIL, 27 checks passed (slack 42 of 42 items, electrical, clocks, lvs, routing, equiv, gatesim, ir, power and rebuilt among them), goals open on the all-port read, and drc failed on one V1 corner-to-corner spacing marker (V1.S.2 at 263.95, 181.27), which is now listed as open; the run wrote its figures to `runs/signoff.csv`. Of the project's own checks 12 passed and views-check, clock-wires and clock-guides failed. `signoff run --release` was started beside it
-and stopped after about 16 minutes, while both runs' DRC decks were running, because the two runs
-together left under 8 GB free, so no release verdict was read for 1.1.
+**Status: not signed off. Release 1.2 is made from run 18.** `make signoff` with `RECORD=1` on a
+clean clone of d1b36b3 ended SIGNOFF OPEN: 28 checks passed, and `goals` is open on the all-port
+read, 63.998 against 64 B per cycle (`runs/r18_signoff.rst`). Setup and hold are met at every
+corner in both modes (worst +7.3 ps and +4.7 ps), and DRC, LVS, equivalence, gate-level tests, IR
+drop and routing pass. Of the project's own checks in the same `make signoff`, 14 steps passed and
+two failed on open items: the clock trunk below M6 (804.8 um beyond pin-access stubs on 276 of 739
+trunk nets) and the timing models (outputs at the end of long port wires up to 5.7, 6.3 and
+6.7 ps optimistic at `SS_aged`, TT and FF, because the model lumps the load at the driver). Each
+open item is in `signoff/pending` with its figure and cause. CI of d1b36b3 took 13 min 12 s at 2
+threads with an empty HOME (rc 0).
 
-Open, each in `signoff/pending` with its figure and cause: the one DRC marker (an ECO of the nets there, the final stage and `drc` again have not been run), the all-port read (63.998 against
-64 B per cycle, one beat of 32,000 in the window), the clock trunk below M6 (485.0 um on 178 of 649
-trunk nets), and the timing models (outputs at the end of long port wires up to 5.1, 5.8 and
-6.2 ps optimistic at `SS_aged`, TT and FF, because the model lumps the load at the driver). CI took 9 min 3 s on a
-clean clone of bdb680b at 4 threads and 9 min 17 s on 2942445 at 8 threads (rc 0 both).
-
-The RTL changed five times after run 10, each for a reported reason, and is frozen at f0f24c3
-(specification, section "RTL freeze"). Each unit takes the fabric reset through a one-flop
-`reset_stage` of its own, so every reset path is local, and `slice_if` alternates the two port
-groups' reads at a shared slice, which brought the all-port read from 58.39 to 63.998 B per cycle
-and the least port from 0.456 to 0.500 beat per cycle (`runs/r14_bandwidth.rst`).
-
-**RTL freeze.** The RTL is frozen at f0f24c3. The outline was fixed at the first freeze and
-stays: die 355.968 by 222.480 um (79,196 um2), core 353.808 by 220.320 um, 1.6:1 at 46.19%
-starting utilization with the frozen RTL (run 18). A later RTL change needs a reason from a report,
-a review finding or a failing test.
+**RTL freeze.** The RTL changed five times after run 10, each for a reported reason, and is
+frozen at f0f24c3 (specification, section "RTL freeze"). The outline was fixed at the first freeze
+and stays: die 355.968 by 222.480 um (79,196 um2), core 353.808 by 220.320 um, 1.6:1 at 46.19%
+starting utilization with the frozen RTL (run 18). A later RTL change needs a reason from a
+report, a review finding or a failing test.
 
 Earlier run steps that the current layout does not need stay in `runs/` outside the build and CI:
 `runs/r08_swap_grid.tcl` and `runs/r08_eco_trunk.tcl` are run 08's grid probe and trunk-rule ECO,
-and run at cdb98b1 (`runs/r08_power_grid.rst`).
+and run at cdb98b1 (`runs/r08_power_grid.rst`); `runs/r17_drc_eco.tcl` and `runs/r17_drc_nets.py`
+reroute the nets at run 17's V1.S.2 marker with V1 blocked around it, and run at 168e319 on run
+17's ECO database (run 18 has no such marker).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit e93405d, built from run 17's final database, and it is not signed off.
-`make signoff` on a clean clone: SIGNOFF FAIL (27 passed; drc failed on one V1.S.2 marker; goals open on the all-port read). The views are in `views/` (abstract LEF, Liberty
-models at `SS_aged`, TT and FF, grade hashes; see its README), and `signoff` rebuilt them equal
-(`rebuilt`, 4 of 4 items). GDS, netlist, SPEF and SDC are built by `make views` into
-`build/views/` and are not committed. Release 1.0 (cdf774b, run 16, RTL of 31688c7) carries the
-three defects above. What is open is listed above and in `signoff/pending`.
+Release 1.2 is commit d1b36b3, built from run 18's final database (RTL of f0f24c3), and it is not
+signed off: `make signoff` ends SIGNOFF OPEN on the all-port read. `signoff run --release` was not
+run, since its bars allow nothing open. The views are in `views/` (abstract LEF, Liberty models at
+`SS_aged`, TT and FF, grade hashes; see its README), and `signoff` rebuilt them equal (`rebuilt`, 4
+of 4 items). GDS, netlist, SPEF and SDC are built by `make views` into `build/views/` and are not
+committed. Release 1.1 (e93405d, run 17, RTL of 9ec233c) failed `drc` on one V1.S.2 marker, and its
+register port could reload its read data next to the `reg_clk` edge that took it after a fabric
+reset; release 1.0 (cdf774b, run 16, RTL of 31688c7) carries three earlier defects of the pins.
+Against release 1.0, every check that it passed passes, and its recorded figures and run 18's lie
+within 2% of each other, read from the two files (`runs/r18_signoff.rst`). Commits after d1b36b3
+change documents, run records, `runs/signoff.csv` and the wording of `signoff/pending` only.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| lone port reading | 1.0 beat per cycle | 1.0 | `test=lone_read`, bench of bdb680b on the RTL of 9ec233c (whole `signoff` run of run 17) |
-| all ports reading, total | 64 B per cycle | 63.998 (open by one beat of 32,000; 58.39 before the alternation) | `test=workload`, bench of bdb680b on the RTL of 9ec233c (whole `signoff` run of run 17) |
-| all ports reading, least port | 0.5 beat per cycle | 0.500 (0.456 before the alternation) | `test=workload`, bench of bdb680b on the RTL of 9ec233c (whole `signoff` run of run 17) |
-| request latency, no contention | at most 9 cycles | 6 | `test=latency`, bench of bdb680b on the RTL of 9ec233c (whole `signoff` run of run 17) |
-| read latency, no contention | at most 13 cycles | 11 | `test=latency`, bench of bdb680b on the RTL of 9ec233c (whole `signoff` run of run 17) |
-| lone port writing | reported | 0.75 flits per cycle | `test=lone_write`, bench of bdb680b on the RTL of 9ec233c (whole `signoff` run of run 17) |
-| synthesized cells | about 150,000 planned (corrected from 50,000 at first synthesis), the size check allows half as much again | 151,906 cells (frozen RTL of 9ec233c); 151,831 for 31688c7 | run 17, 9ec233c; run 15 |
-| instances, routed | reported | 455,481, of which 188,510 cells (about 18,300 hold buffers, 9.7%) and 266,963 taps, fillers and decaps | run 15, 31688c7, flow e961806, before the ECO stage, `implementation_report.py` |
-| hold buffers after the clock tree, frozen RTL | reported | 17,812 (3,389 at scan inputs, 368 at SRAM inputs, 8,349 at data pins) | run 17, 9ec233c, flow e961806 |
+| lone port reading | 1.0 beat per cycle | 1.0 | `test=lone_read`, bench of d1b36b3 on the RTL of f0f24c3 (whole `signoff` run of run 18) |
+| all ports reading, total | 64 B per cycle | 63.998 (open by one beat of 32,000; 58.39 before the alternation) | `test=workload`, bench of d1b36b3 on the RTL of f0f24c3 (whole `signoff` run of run 18) |
+| all ports reading, least port | 0.5 beat per cycle | 0.500 (0.456 before the alternation) | `test=workload`, bench of d1b36b3 on the RTL of f0f24c3 (whole `signoff` run of run 18) |
+| request latency, no contention | at most 9 cycles | 6 | `test=latency`, bench of d1b36b3 on the RTL of f0f24c3 (whole `signoff` run of run 18) |
+| read latency, no contention | at most 13 cycles | 11 | `test=latency`, bench of d1b36b3 on the RTL of f0f24c3 (whole `signoff` run of run 18) |
+| lone port writing | reported | 0.75 flits per cycle | `test=lone_write`, bench of d1b36b3 on the RTL of f0f24c3 (whole `signoff` run of run 18) |
+| synthesized cells | about 150,000 planned (corrected from 50,000 at first synthesis), the size check allows half as much again | 151,792 cells (frozen RTL of f0f24c3); 151,906 for 9ec233c | run 18, `signoff` size on d1b36b3; run 17 |
+| instances, routed | reported | 454,814, of which 187,839 cells and 266,967 taps, fillers and decaps | run 18 final database, `implementation_report.py` in `make signoff` |
+| hold buffers after the clock tree, frozen RTL | reported | 16,345 (3,388 at scan inputs, 262 at SRAM inputs, 7,316 at data pins) | run 18, f0f24c3, flow 09a056a |
 | placed setup WNS at `SS_aged`, func | within 47 ps of met at placement | -3.5 ps after repair (TNS -0.09 ns), -66.3 ps before | run 04, 6b75e3c |
-| placed setup WNS, frozen RTL | within 47 ps of met at placement | -0.4 ps after repair (TNS -0.4 ps), -27.9 ps before | run 17, 9ec233c |
-| setup and hold at global-route parasitics, after repair | met | setup +10.02 ps, hold +10.00 ps (529 hold buffers); 697 slew buffers in 390 nets | run 17, 9ec233c, flow e961806 |
-| clock trunk below M6 | none beyond pin access | global-route guides: 74.7 um on 2 of 649 trunk nets (open; run 15 had none); final: 485.0 um on 178 of 649 trunk nets (open), mostly short leaf nets into balancing buffers joined on M2 to M5 outside their M6 and M7 guides | run 17, `make clock-guides` and `clock_wires.py` in `make signoff` |
-| setup and hold after the clock tree, `SS_aged`, func | met | setup +9.06 ps and hold +10.00 ps at placement parasitics (hold repaired to 10 ps) | run 15, 31688c7, flow e961806 |
-| routed setup and hold, both modes, every corner | met | met: func setup +5.5 / +148.2 / +202.0 ps and hold +25.5 / +13.0 / +5.0 ps at `SS_aged` / TT / FF; shift setup +230.9 ps or more, hold as func (`slack` 42 of 42); no slew, capacitance or fanout violation (`electrical` 13 of 13) | run 17, whole `signoff` run of `make signoff` on e93405d |
-| equivalence and gate-level tests of the routed netlist | pass | pass: equiv and rtl 6 of 6, gatesim 24 of 24 | run 17, `make signoff` on e93405d |
-| LVS | pass | pass (7 of 7 items) | run 17, `make signoff` on e93405d |
-| DRC | no class beyond a stock block's | fail: 1 marker of V1.S.2 (V1 corner-to-corner spacing) at (263.95, 181.27), 52,943 stock markers not judged, deck on 166 of 828 windows (open; run 16: 0) | run 17, `make signoff` on e93405d |
-| routed nets | no open, short or rule violation | pass (`routing` 6 of 6), 0 router violations, 1.518 m of wire | run 17, `make signoff` on e93405d |
-| global route overflow | none | none; 26.26% of the resources used | run 17, flow e961806 |
-| detailed route violations | none | none after 5 iterations (44 min 34 s at 13 threads) | run 17, flow e961806 |
-| clock skew at `clk` registers, `SS_aged` | low | final database: latency 438.7 to 518.9 ps (mean 478.8) at 38,327 register clock pins, SRAMs 451.0 to 498.7 ps | run 17, `implementation_report.py` in `make signoff` |
-| clock slew at `SS_aged` | 60 ps | 58.0 ps, no clock-network pin over 60 ps | run 17 final database, `implementation_report.py` in `make signoff` |
-| clock slew at TT | 60 ps | 46.3 ps, none of 38,234 clock pins over | run 10, flow 0d4a0e6, whole `signoff` run (clocks) |
-| SLVT share | at most 25% | 0.95% of 188,905 cells | run 17 final database, `implementation_report.py` |
-| static IR drop | 3% per rail | 2.47% on VDD (17.3 mV), 2.43% on VSS, at the workload's power, fed at the M9 pins | run 17, `make signoff` on e93405d (ir) |
-| power | reported | 120.1 mW on `test=workload` at TT | run 17, `make signoff` on e93405d (power) |
-| die | 1.6:1 at 46% starting utilization | 355.968 by 222.480 um, 46.00% (frozen RTL) | `flow/floorplan.py` on the synthesis of 1818264 |
-| mutants | 26 of 30, 14 of 20 in control | 100% of all (30 of 30), 100% in control (20 of 20); mutant 95 (`ring_stop`'s far mark inverted at stop 1) swaps two equal half-sector registers and changes no pin (all 12 main-bench runs pass on it), so the extra bench `far_mark_tb` checks each port stop's half-sector loads against the slice of its route and catches it (`test=latency`, cycle 88); the main bench alone reaches 95% in control; mutant 26 (a bit of `local_xbar`'s round-robin pick at P1) was set aside by the tool's rule in one run, and a Yosys equivalence proof of `local_xbar` with it holds (run outside the repository) | `signoff run --only lock,design,bench,coverage,mutants` on c5926bc |
-| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | whole `signoff` run of run 17, bench of bdb680b |
+| placed setup WNS, frozen RTL | within 47 ps of met at placement | -5.2 ps after repair (TNS -121.1 ps), -102.4 ps before | run 18, f0f24c3 |
+| setup and hold at global-route parasitics, after repair | met | setup +6.60 ps (one endpoint under the 10 ps margin), hold +10.00 ps (390 hold buffers); 861 slew buffers in 476 nets | run 18, f0f24c3, flow 09a056a |
+| clock trunk below M6 | none beyond pin access | global-route guides: none away from pins on 739 of 739 trunk nets (`make clock-guides` passes); final: 804.8 um on 276 of 739 trunk nets (open); the three worst are leaf buffers driving eight balancing buffers within about 10 um, joined on M2 to M5 outside their M6 and M7 guides | run 18, `make clock-guides` and `clock_wires.py` in `make signoff` |
+| setup and hold after the clock tree, `SS_aged`, func | met | setup +9.45 ps and hold +10.00 ps at placement parasitics (hold repaired to 10 ps) | run 18, f0f24c3, flow 09a056a |
+| routed setup and hold, both modes, every corner | met | met: func setup +7.3 / +140.3 / +194.5 ps and hold +19.8 / +12.7 / +4.7 ps at `SS_aged` / TT / FF; shift setup +221.8 ps or more, hold as func (`slack` 42 of 42); no slew, capacitance or fanout violation (`electrical` 13 of 13) | run 18, whole `signoff` run of `make signoff` on d1b36b3 |
+| equivalence and gate-level tests of the routed netlist | pass | pass: equiv and rtl 6 of 6, gatesim 24 of 24 | run 18, `make signoff` on d1b36b3 |
+| LVS | pass | pass (7 of 7 items) | run 18, `make signoff` on d1b36b3 |
+| DRC | no class beyond a stock block's | pass: no marker outside the stock rules, 53,096 stock markers not judged, deck on 166 of 828 windows; passes on three more draws (`--seed` 2, 3, 4) | run 18, `make signoff` on d1b36b3 and `signoff run --only drc --seed N` |
+| routed nets | no open, short or rule violation | pass (`routing` 6 of 6), 0 router violations, 1.519 m of wire | run 18, `make signoff` on d1b36b3 |
+| global route overflow | none | none; 26.31% of the resources used | run 18, flow 09a056a |
+| detailed route violations | none | none after 6 iterations (47 min 32 s at 13 threads) | run 18, flow 09a056a |
+| clock skew at `clk` registers, `SS_aged` | low | final database: latency 437.4 to 527.7 ps (mean 494.8) at 38,327 register clock pins, SRAMs 478.2 to 509.7 ps | run 18, `implementation_report.py` in `make signoff` |
+| clock slew at `SS_aged` | 60 ps | 56.6 ps, no clock-network pin over 60 ps | run 18 final database, `implementation_report.py` in `make signoff` |
+| clock slew at TT | 60 ps | 39.6 ps, none of 38,375 clock pins over | run 18, `make signoff` on d1b36b3 (clocks) |
+| SLVT share | at most 25% | 1.04% of 187,839 cells | run 18 final database, `implementation_report.py` |
+| static IR drop | 3% per rail | 2.46% on VDD (17.2 mV), 2.44% on VSS, at the workload's power, fed at the M9 pins | run 18, `make signoff` on d1b36b3 (ir) |
+| power | reported | 121.2 mW on `test=workload` at TT | run 18, `make signoff` on d1b36b3 (power) |
+| die | 1.6:1 at 46% starting utilization | 355.968 by 222.480 um, 46.19% (frozen RTL) | `flow/floorplan.py` on the synthesis of f0f24c3 (run 18) |
+| mutants | 26 of 30, 14 of 20 in control | 100% of all (30 of 30), 100% in control (20 of 20); mutant 95 (`ring_stop`'s far mark inverted at stop 1) swaps two equal half-sector registers and changes no pin (all 12 main-bench runs pass on it), so the extra bench `far_mark_tb` checks each port stop's half-sector loads against the slice of its route and catches it (`test=latency`, cycle 88); the main bench alone reaches 95% in control; mutant 26 (a bit of `local_xbar`'s round-robin pick at P1) was set aside by the tool's rule in one run, and a Yosys equivalence proof of `local_xbar` with it holds (run outside the repository) | `signoff run --only lock,design,bench,coverage,mutants` on c5926bc; 30 of 30 and 20 of 20 again in the whole `signoff` run of run 18 on d1b36b3, 95% in control by the main bench alone |
+| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | whole `signoff` run of run 18, bench of d1b36b3 |
 | protocol models | no error | both pass | `make model`, 2240d77 |
 
-Closed, on run 17's final database in the whole `signoff` run of `make signoff` on a clean clone
-of e93405d (`runs/r17_signoff.rst`): lock, rebuilt, size, design, structure, bench, coverage,
-mutants, equiv, rtl, crossings, grid, gatesim, lvs, macros, placement, parasitics, electrical,
-slack, corners, power, exceptions, clocks, constrained, sdc, ir and routing; with the project's
-own scripts in the same `make signoff`: scan shift through all 16 chains, the four-state reset
-simulation, reserved tracks, the implementation report (SLVT share, clock slew), the timing-model
-load case on gcd and every refusal case. The record check wrote run 17's figures and compared
-none. Also closed: the reference model's self-test, the floorplan check and its refusal of a
-moved pin, and `signoff run --early` on CI's placement (CI of bdb680b, 9 min 3 s at 4 threads).
+Closed, on run 18's final database in the whole `signoff` run of `make signoff` on a clean clone
+of d1b36b3 (`runs/r18_signoff.rst`): lock, rebuilt, size, design, structure, bench, coverage,
+mutants, equiv, rtl, crossings, grid, gatesim, lvs, drc, macros, placement, parasitics,
+electrical, slack, corners, power, exceptions, clocks, constrained, sdc, ir and routing; with the
+project's own scripts in the same `make signoff`: scan shift through all 16 chains, the
+four-state reset simulation, reserved tracks, the implementation report (SLVT share, clock slew),
+the clock-trunk guides of the global route, the timing-model load case on gcd and every refusal
+case. The record check wrote run 18's figures and compared none. Also closed: the reference
+model's self-test, the floorplan check and its refusal of a moved pin, and `signoff run --early`
+on CI's placement (CI of d1b36b3, 13 min 12 s at 2 threads).
 
-Open: the one DRC marker (drc), the all-port read (goals), the clock trunk below M6 and the timing models, each in
+Open: the all-port read (goals), the clock trunk below M6 and the timing models, each in
 `signoff/pending` with its figure and cause, as listed at the top.
 
 ## Tools

@@ -15,7 +15,7 @@ graded libraries that the `SS_aged` model was timed with.
 
 The models are not yet exact at the outputs. Against the block's own timing at 4 fF, every input
 arc and every output with a short port wire agrees within 1 ps, but outputs at the end of a long
-port wire read up to 5.1 ps (`SS_aged`), 5.8 ps (TT) and 6.2 ps (FF) more slack in the model than
-in the block (`make views-check`, run 17), because the model takes the load as lumped at the
+port wire read up to 5.7 ps (`SS_aged`), 6.3 ps (TT) and 6.7 ps (FF) more slack in the model than
+in the block (`make views-check` and `make -k views-model-TT views-model-FF`, run 18), because the model takes the load as lumped at the
 driver. The models give the late clock-to-output only, so hold at the outputs must be timed flat
 or with the margin that `make views-check` prints.
