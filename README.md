@@ -15,8 +15,8 @@ drop and routing pass. Of the project's own checks in the same `make signoff`, 1
 two failed on open items: the clock trunk below M6 (804.8 um beyond pin-access stubs on 276 of 739
 trunk nets) and the timing models (outputs at the end of long port wires up to 5.7, 6.3 and
 6.7 ps optimistic at `SS_aged`, TT and FF, because the model lumps the load at the driver). Each
-open item is in `signoff/pending` with its figure and cause. CI of d1b36b3 took 13 min 12 s at 2
-threads with an empty HOME (rc 0).
+open item is in `signoff/pending` with its figure and cause. CI on clean clones with an empty
+HOME at 2 threads took 13 min 12 s on d1b36b3 and 14 min 36 s on 237ec57 (rc 0 both).
 
 **RTL freeze.** The RTL changed five times after run 10, each for a reported reason, and is
 frozen at f0f24c3 (specification, section "RTL freeze"). The outline was fixed at the first freeze
