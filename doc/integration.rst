@@ -253,24 +253,22 @@ no chain mixes clocks. Every stage inverts, because the scan flop has only an in
      - Source
    * - 0 to 13
      - ``clk``
-     - 2,544 flops each
-     - runs 05 and 06 *(release run)*
+     - 2,554 flops each
+     - run 18, ``scripts/scan_shift.py`` in ``make signoff`` *(release run)*
    * - 14
      - ``clk``
-     - 2,543 flops
+     - 2,544 flops
      - as above *(release run)*
    * - 15
      - ``reg_clk``
      - 45 flops
      - as above *(release run)*
 
-Run 15's shift simulation (``scripts/scan_shift.py`` in ``make signoff``) passed all 16 chains,
-but its chain lengths and flop count were not read. Run 10's passed all 16 chains of 38,204
-flops. The netlist of 6ffa902 has 41 more flops, the reset stages, so its chain lengths will
-differ a little from these.
+Run 18's shift simulation traced these 16 chains of 38,345 flops in the routed netlist and shifted
+each without a mismatch.
 
 To shift, the tester holds ``test_mode`` and ``scan_en`` at 1 and runs both clocks at 100 MHz, so
-one load of a 2,544-flop chain takes 25.4 us. ``test_mode`` opens every clock gate and bypasses
+one load of a 2,554-flop chain takes 25.5 us. ``test_mode`` opens every clock gate and bypasses
 the reset synchronizers and reset stages, so the reset pins act directly and must be held still
 while shifting. In functional use both pins are held at 0.
 

@@ -192,7 +192,7 @@ compares later runs with.
      - none, 26.26% of resources
      - none after detailed route (5 iterations); 1 marker of V1.S.2 in signoff drc
      - die 79,196 um2 at 46.21%; 17,812 hold buffers after the tree; 188,905 cells placed
-     - ``r17_rebuild.rst``, ``r17_signoff.rst``, ``r17_final.png``
+     - ``r17_rebuild.rst``, ``r17_signoff.rst``, ``r17_final.png``, ``r17_drc_eco.rst`` (reroute probe at the V1.S.2 marker)
    * - 18
      - f0f24c3, flow 09a056a (clock buffers locked in the global-route repair), ECO stage 1059589
      - final stage; first ECO start stopped on an output-port slew violator ("no instance"), mended and restarted; ``make signoff`` with ``RECORD=1`` on d1b36b3 (release 1.2): SIGNOFF OPEN (28 passed; goals open), drc also passes on seeds 2, 3 and 4

@@ -15,7 +15,7 @@ proc drc_eco_log {text} {
   puts "drc_eco: [clock format [clock seconds] -format %H:%M:%S] $text"
 }
 
-# nets and markers, one "layer x y net" a line (flow/drc_nets.py)
+# nets and markers, one "layer x y net" a line (runs/r17_drc_nets.py)
 set keep_out [expr {round(0.036 * $dbu)}]
 set touched [dict create]
 set blockages [dict create]

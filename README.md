@@ -28,7 +28,7 @@ Earlier run steps that the current layout does not need stay in `runs/` outside 
 `runs/r08_swap_grid.tcl` and `runs/r08_eco_trunk.tcl` are run 08's grid probe and trunk-rule ECO,
 and run at cdb98b1 (`runs/r08_power_grid.rst`); `runs/r17_drc_eco.tcl` and `runs/r17_drc_nets.py`
 reroute the nets at run 17's V1.S.2 marker with V1 blocked around it, and run at 168e319 on run
-17's ECO database (run 18 has no such marker).
+17's ECO database (`runs/r17_drc_eco.rst`; run 18 has no such marker).
 
 ## Release 1.2
 
